@@ -203,3 +203,77 @@ project-checks: $(BUILD)/final.odb
 	$(OPENROAD_PYTHON) scripts/sram_nets.py --db $(BUILD)/final.odb --out $(REPORTS)/sram_nets.txt
 	$(OPENROAD_PYTHON) scripts/pin_edges.py --db $(BUILD)/final.odb --revision base --out $(REPORTS)/pin_edges_base.txt
 	$(PYTHON) scripts/scan_flush.py --netlist $(BUILD)/final.v --chains $(REPORTS)/scan_chains.txt --out $(BUILD)/scan_flush
+
+# hand-off views of one revision, from its final database, GDS and netlist
+# Every OpenROAD session writes one view; each Liberty view has one corner
+# loaded, so that the fast view carries the fast clock-to-output. The ECO
+# revision sets REVISION, HANDOFF_SOURCE and the two SDCs.
+.PHONY: handoff
+REVISION ?= base
+HANDOFF_SOURCE ?= $(BUILD)
+HANDOFF_ROOT ?= build/handoff
+HANDOFF_FUNC_SDC ?= constraints/$(DESIGN)_func.sdc
+HANDOFF_SHIFT_SDC ?= constraints/$(DESIGN)_shift.sdc
+HANDOFF := $(HANDOFF_ROOT)/$(REVISION)
+HANDOFF_WORK := $(HANDOFF_ROOT)/work/$(REVISION)
+HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_FILES := $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN).power.v \
+	$(foreach corner,$(HANDOFF_CORNERS),$(DESIGN).$(corner).spef $(DESIGN)_$(corner).lib) \
+	$(DESIGN)_func.sdc $(DESIGN)_shift.sdc $(DESIGN)_pin_order.txt
+
+# run flow/lib/handoff.tcl for one view and corner into a partial file
+define handoff_session
+	mkdir -p $(dir $(3)) $(HANDOFF_WORK)/logs
+	BUILD_DIR=$(HANDOFF_WORK) BLOCK_DIR=flow/$(DESIGN) VIEWS_DIR=$(VIEWS) \
+		HANDOFF_DB=$(HANDOFF_SOURCE)/final.odb HANDOFF_VIEW=$(1) $(if $(2),HANDOFF_CORNER=$(2)) \
+		HANDOFF_OUT=$(3).partial $(4) $(OPENROAD) flow/lib/handoff.tcl \
+		> $(HANDOFF_WORK)/logs/$(1)$(if $(2),_$(2)).log 2>&1 \
+		|| (tail -n 30 $(HANDOFF_WORK)/logs/$(1)$(if $(2),_$(2)).log; exit 1)
+	mv $(3).partial $(3)
+endef
+
+handoff: $(HANDOFF)/manifest.sha256
+
+$(HANDOFF)/manifest.sha256: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
+	cd $(HANDOFF) && sha256sum $(HANDOFF_FILES) > manifest.sha256
+
+# copies of the layout, the netlist and the constraints
+$(HANDOFF)/$(DESIGN).gds: $(HANDOFF_SOURCE)/final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/$(DESIGN).v: $(HANDOFF_SOURCE)/final.odb
+	mkdir -p $(@D)
+	cp $(HANDOFF_SOURCE)/final.v $@
+
+$(HANDOFF)/$(DESIGN)_func.sdc: $(HANDOFF_FUNC_SDC)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/$(DESIGN)_shift.sdc: $(HANDOFF_SHIFT_SDC)
+	mkdir -p $(@D)
+	cp $< $@
+
+# abstract, netlist with supplies, and pin order
+$(HANDOFF)/$(DESIGN).lef: $(HANDOFF_SOURCE)/final.odb flow/lib/handoff.tcl
+	$(call handoff_session,lef,,$@)
+
+$(HANDOFF)/$(DESIGN).power.v: $(HANDOFF_SOURCE)/final.odb flow/lib/handoff.tcl
+	$(call handoff_session,netlist,,$@)
+
+$(HANDOFF)/$(DESIGN)_pin_order.txt: $(HANDOFF_SOURCE)/final.odb scripts/pin_order.py scripts/pin_edges.py
+	mkdir -p $(@D) $(HANDOFF_WORK)/logs
+	$(OPENROAD_PYTHON) scripts/pin_order.py --db $< --out $@.partial > $(HANDOFF_WORK)/logs/pin_order.log 2>&1 \
+		|| (cat $(HANDOFF_WORK)/logs/pin_order.log; exit 1)
+	mv $@.partial $@
+
+# parasitics and timing models, one session for each corner
+$(HANDOFF)/$(DESIGN).%.spef: $(HANDOFF_SOURCE)/final.odb flow/lib/handoff.tcl
+	$(call handoff_session,spef,$*,$@)
+
+$(HANDOFF_WORK)/timing_model.sdc: $(HANDOFF_FUNC_SDC) scripts/timing_model_sdc.py
+	$(PYTHON) scripts/timing_model_sdc.py --sdc $< --out $@
+
+$(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF)/$(DESIGN).%.spef $(HANDOFF_WORK)/timing_model.sdc \
+		$(HANDOFF_SOURCE)/final.odb flow/lib/handoff.tcl
+	$(call handoff_session,liberty,$*,$@,HANDOFF_SDC=$(HANDOFF_WORK)/timing_model.sdc HANDOFF_SPEF=$<)

@@ -421,3 +421,41 @@ def test_scan_flush_fails_on_an_unparsed_netlist_line(tmp_path):
     result = scan_flush(netlist, tmp_path / "run")
     assert result.returncode != 0
     assert "scan_flush: FAIL" in result.stdout
+
+
+# hand-off pin order and timing model constraints
+
+def pin_order(database, out):
+    return run(OPENROAD + ["-python", "scripts/pin_order.py", "--db", str(database), "--out", str(out)])
+
+
+def test_pin_order_lists_each_edge_along_its_length(tmp_path):
+    out = tmp_path / "pins.txt"
+    result = pin_order(edge_database(tmp_path, {}), out)
+    assert result.returncode == 0, result.stdout
+    rows = [line.split() for line in out.read_text().splitlines()[2:]]
+    assert [row[0] for row in rows] == ["pu_pos0", "turn_mark", "kick_word0", "ilk_ret", "ahb_hsel", "clk_core",
+                                        "rst_core_n", "scan_en", "test_mode"]
+    assert rows[2] == ["kick_word0", "east", "met3", "399.700", "100.000"]
+
+
+def test_pin_order_fails_on_a_pin_inside_the_die(tmp_path):
+    result = pin_order(edge_database(tmp_path, {"turn_mark": (50, 120)}), tmp_path / "pins.txt")
+    assert result.returncode != 0
+    assert "port turn_mark: shape at" in result.stdout and "is on no die edge" in result.stdout
+
+
+def test_timing_model_sdc_leaves_out_the_port_environment(tmp_path):
+    sdc = tmp_path / "mode.sdc"
+    sdc.write_text("create_clock -name clk_core -period 10 [get_ports clk_core]\n"
+                   "set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 \\\n"
+                   "    -pin X [all_inputs]\n"
+                   "set_load 0.020 [all_outputs]\n"
+                   "set_input_delay -clock clk_core 4.0 [get_ports pu_plane]\n")
+    out = tmp_path / "model.sdc"
+    result = run([PYTHON, "scripts/timing_model_sdc.py", "--sdc", str(sdc), "--out", str(out)])
+    assert result.returncode == 0, result.stdout
+    lines = out.read_text().splitlines()
+    assert lines[0].startswith("# written by scripts/timing_model_sdc.py")
+    assert lines[1:] == ["create_clock -name clk_core -period 10 [get_ports clk_core]",
+                         "set_input_delay -clock clk_core 4.0 [get_ports pu_plane]"]
