@@ -349,9 +349,35 @@ def errors():
     return s
 
 
+def single_word_run_gap(s, not_before, first_word, plane):
+    """CTRL writes of 0 at fabric edge m and 1 at m + 1 that leave the core's RUN low for exactly one word.
+
+    RUN falls at fabric edge m + 1 and rises at m + 2, so the core runs without
+    it for the words sampled at edges a + 1 .. b, a and b being the first core
+    edges after those fabric edges. Returns m and the edge of the one word,
+    whose expected plane (counted from `first_word`, an H cycle) is `plane`.
+    """
+    edge = not_before
+    while True:
+        low_from = s.core_edge_after_fabric(edge + 1)
+        high_from = s.core_edge_after_fabric(edge + 2)
+        if high_from - low_from == 1 and (high_from - first_word) % 2 == plane:
+            return edge, high_from
+        edge += 1
+
+
+def run_gap(s, edge):
+    s.write(tfb_model.CTRL, 0, at=edge, expect="OKAY")
+    s.write(tfb_model.CTRL, 1, at=edge + 1, expect="OKAY")
+
+
 def startup():
-    """Closed orbit from reset on; every kick word checked through priming, a core reset and RUN off and on."""
-    s = Scenario("startup", core_cycles=9500)
+    """Closed orbit from reset on; every kick word checked through priming, a core reset and RUN off and on.
+
+    A second core reset is followed by commits before the first marker, which
+    the core's RUN, low for a single word, serves in an H cycle and not in a V cycle.
+    """
+    s = Scenario("startup", core_cycles=13300)
     turn_len = 64
     lags = (0, 140, 230, 300)
     beam = Beam(FIRST_TURN, turn_len, lags=lags,
@@ -383,6 +409,33 @@ def startup():
     s.write(tfb_model.CTRL, 0, after_core=6800, expect="OKAY")
     s.write(tfb_model.CTRL, 1, after_core=7000, expect="OKAY")
     s.read(tfb_model.STATUS, after_core=9000, expect="OKAY")
+
+    # core reset alone while the kicks run, with the markers held off until edge resumed
+    reset_edge = 9601
+    first_word = reset_edge + 6
+    resumed = marker(FIRST_TURN, turn_len, 79)
+    for edge in range(reset_edge, resumed):
+        s.set_marker(edge, 0)
+    s.core_reset(reset_edge, 4)
+
+    # unlocked, the expected plane alternates from H at the first word after the reset
+    s.commit(after_core=first_word, after_pending=True, expect="OKAY")
+    s.write(tfb_model.kick_gain(0, H), q(-0.75), after_core=first_word + 60, after_pending=True, expect="OKAY")
+    s.commit(expect="OKAY")
+
+    # the core's RUN low for one H cycle serves the pending commit
+    gap, word = single_word_run_gap(s, s.fabric_edge_after_core(first_word + 140), first_word, H)
+    run_gap(s, gap)
+    s.read(tfb_model.STATUS, after_core=word + 120, expect="OKAY")
+    s.write(tfb_model.kick_gain(1, V), q(1.25), after_pending=True, expect="OKAY")
+    s.commit(expect="OKAY")
+
+    # low for one V cycle, it does not; the marker at edge resumed serves it
+    gap, word = single_word_run_gap(s, s.fabric_edge_after_core(word + 220), first_word, V)
+    run_gap(s, gap)
+    s.read(tfb_model.STATUS, after_core=word + 120, expect="OKAY")
+    s.read(tfb_model.STATUS, after_core=resumed + 200, expect="OKAY")
+    s.read(tfb_model.STATUS, after_core=13000, expect="OKAY")
     return s
 
 
