@@ -126,7 +126,7 @@ $(REPORTS)/placed_checks.txt: $(BUILD)/placed.odb scripts/check_log.py scripts/c
 # clock trees, eco leaves, timing repair at both corners, legal placement
 $(STAMPS)/cts.hash: $(REPORTS)/placed_checks.txt FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(BUILD)/placed.odb $(SRAM_VIEWS) $(FLOW_TCL) \
-		flow/lib/cts.tcl flow/lib/regions.tcl flow/lib/clock_report.tcl flow/lib/scan.tcl flow/lib/report.tcl \
+		flow/lib/cts.tcl flow/lib/clock_tree.tcl flow/lib/regions.tcl flow/lib/clock_report.tcl flow/lib/scan.tcl flow/lib/report.tcl \
 		flow/$(DESIGN)/clock.tcl constraints/$(DESIGN)_func.sdc
 
 $(BUILD)/cts.odb: $(STAMPS)/cts.hash

@@ -2,6 +2,7 @@ source flow/lib/common.tcl
 source flow/lib/regions.tcl
 source flow/lib/scan.tcl
 source flow/lib/clock_report.tcl
+source flow/lib/clock_tree.tcl
 source $::block_dir/clock.tcl
 
 load_stage placed
@@ -11,30 +12,6 @@ set_wire_estimates
 set_routing_layers -signal $::signal_layers -clock $::clock_layers
 set_placement_padding -masters $::tie_master -left 1 -right 1
 set block [ord::get_db_block]
-
-# trees
-# The tree's non-default rules are left off: repair after the tree stops on
-# them (ODB-0445), and global routing fails on them (GRT-0183).
-log_step "clock tree"
-clock_tree_synthesis -root_buf $::clock_root_buffer -buf_list $::clock_buffers \
-    -sink_clustering_enable -balance_levels -repair_clock_nets -apply_ndr none -dont_use_dummy_load
-
-# root buffer at the clk_core pin
-# The tree's two roots hang on the pin by a long wire, which the port's driver
-# takes slowly (0.56 ns of slew at ss); a buffer at the pin sharpens the edge.
-# The tree builder skips a net that already has a clock buffer, so it is added
-# after the tree.
-set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
-set pin_x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
-set pin_y [expr {[microns [[$block getCoreArea] yMin]] + 3.0}]
-insert_buffer -buffer_cell $::clock_root_buffer -net [get_nets clk_core] -location [list $pin_x $pin_y] \
-    -buffer_name clk_core_pin_buffer -net_name clk_core_pin
-
-# propagated clocks from here on
-set ::clock_tree_built 1
-read_sdc $::func_sdc
-set_wire_estimates
-estimate_parasitics -placement
 
 # eco rank: registers of the kick stage that feed the output registers
 # Repair has put buffers on the long wires to the east pins, so the search
@@ -74,218 +51,177 @@ if {[llength $rank] == 0} {
 }
 puts "eco rank: [llength $rank] registers"
 
-# ungated clk_core tree: buffers reached from the clock pin through buffers only
-set ungated_buffers {}
-set queue [list [[$block findBTerm clk_core] getNet]]
-while {[llength $queue] > 0} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [string match "*clkbuf*" [[$inst getMaster] getName]]} {
-            lappend ungated_buffers $inst
-            lappend queue [[$inst findITerm X] getNet]
-        }
+# clk_core sinks: the eco rank, clock gates, and the ungated registers and SRAMs
+set core_net [[$block findBTerm clk_core] getNet]
+set gates {}
+set ungated {}
+set idle {}
+foreach iterm [$core_net getITerms] {
+    set inst [$iterm getInst]
+    if {[lsearch -exact $rank $inst] >= 0} {
+        continue
+    }
+    if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
+        lappend gates $inst
+    } elseif {[[$inst getMaster] isBlock] && [[$iterm getMTerm] getName] in $::clock_idle_macro_pins} {
+        lappend idle [pin_entry $iterm]
+    } else {
+        lappend ungated [pin_entry $iterm]
     }
 }
+puts "clk_core: [llength $gates] clock gates, [llength $ungated] ungated clock pins, [llength $idle] idle SRAM clock pins"
 
 # eco leaves: the rank in columns, one leaf buffer at each group's centre
 log_step "eco leaves"
-set mean [mean_clock_arrival clk_core]
 set by_x {}
 foreach inst $rank {
-    lappend by_x [list [lindex [$inst getLocation] 0] $inst]
+    lappend by_x [concat [pin_point [$inst findITerm CLK]] [list [$inst findITerm CLK]]]
 }
 set by_x [lsort -integer -index 0 $by_x]
 set group_size [expr {int(ceil(double([llength $rank]) / $::eco_leaf_count))}]
-set leaf_buffers {}
+set eco_groups {}
 for {set leaf 0} {$leaf < $::eco_leaf_count} {incr leaf} {
-    set members {}
-    foreach pair [lrange $by_x [expr {$leaf * $group_size}] [expr {($leaf + 1) * $group_size - 1}]] {
-        lappend members [lindex $pair 1]
-    }
-    set sum_x 0
-    set sum_y 0
-    foreach inst $members {
-        lassign [$inst getLocation] x y
-        incr sum_x $x
-        incr sum_y $y
-    }
-    set centre_x [expr {$sum_x / [llength $members]}]
-    set centre_y [expr {$sum_y / [llength $members]}]
-
-    set leaf_net [odb::dbNet_create $block "eco_leaf_$leaf"]
-    $leaf_net setSigType CLOCK
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::eco_leaf_buffer] "eco_leaf_buffer_$leaf"]
-    $buffer setLocation $centre_x $centre_y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm X] connect $leaf_net
-    foreach inst $members {
-        set clock_pin [$inst findITerm CLK]
-        $clock_pin disconnect
-        $clock_pin connect $leaf_net
-    }
-    lappend leaf_buffers $buffer
+    lappend eco_groups [lrange $by_x [expr {$leaf * $group_size}] [expr {($leaf + 1) * $group_size - 1}]]
 }
-connect_supplies
-
-# tree buffers that lost every sink to the eco leaves
-set removed 1
-while {$removed} {
-    set removed 0
-    foreach inst $ungated_buffers {
-        set net [[$inst findITerm X] getNet]
-        if {[llength [$net getITerms]] > 1} {
-            continue
-        }
-        puts "removing [$inst getName], which drives no sink"
-        set index [lsearch -exact $ungated_buffers $inst]
-        set ungated_buffers [lreplace $ungated_buffers $index $index]
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $net
-        set removed 1
-        break
-    }
+set eco_inputs [drive_clusters $eco_groups $::eco_leaf_buffer eco_leaf_buffer]
+set leaf_buffers {}
+foreach entry $eco_inputs {
+    lappend leaf_buffers [[lindex $entry 2] getInst]
 }
 
-# eco branch
-# The balanced tree clocks its leaves later than the eco rank may be clocked,
-# so the eco leaves get a branch of their own: a chain of buffers from an
-# ungated tree buffer, up the corridor and west to the zone. The start is the
-# buffer whose arrival plus the chain's estimated delay comes closest to the
-# target without passing it.
-set end_x 0
-set end_y 0
-foreach buffer $leaf_buffers {
-    lassign [$buffer getLocation] x y
-    incr end_x $x
-    incr end_y $y
-}
-set end_x [expr {$end_x / [llength $leaf_buffers]}]
-set end_y [expr {$end_y / [llength $leaf_buffers]}]
-set root_buffer ""
-set root_prediction 0.0
-foreach inst $ungated_buffers {
-    lassign [$inst getLocation] x y
-    set length [microns [expr {abs($end_y - $y) + abs($end_x - $x)}]]
-    set stages [expr {max(1, int(ceil($length / $::eco_branch_spacing)))}]
-    set arrival [get_property [get_pins [$inst getName]/X] arrival_max_rise]
-    set prediction [expr {$arrival + ($stages + 1) * $::eco_branch_stage_delay_ns}]
-    if {$prediction <= $::eco_leaf_arrival_target_ns && $prediction > $root_prediction} {
-        set root_buffer $inst
-        set root_prediction $prediction
+# clk_core tree
+# Every register is clocked through the same number of stages: the pin
+# buffer, then inverters at the trunk, spine, branch and region levels, then
+# an ungated group buffer or a clock gate, then a leaf buffer. The four
+# inverters restore the clock's polarity ahead of the gates. An inverter of
+# the same size switches a long wire about 0.2 ns sooner than a buffer, so the
+# levels that drive the long wires are inverters. A gate takes the place of a
+# group buffer, so gated registers are clocked with the rest rather than a
+# gate's delay later. The tree is built from the leaves up. The eco leaves
+# hang one stage higher, on the regions, so that they are clocked ahead of
+# the mean.
+log_step "clk_core tree"
+
+# ungated leaves and groups
+set leaves [drive_clusters [gather_clusters $ungated $::clock_leaf_max_sinks $::clock_leaf_max_span] \
+    $::clock_leaf_buffer clk_core_leaf]
+set region_pins [drive_clusters [gather_clusters $leaves $::clock_group_max_leaves $::clock_group_max_span] \
+    $::clock_group_buffer clk_core_group]
+
+# gated leaves, and the gates split by groups of leaves
+foreach gate $gates {
+    set sinks {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend sinks [pin_entry $iterm]
+        }
     }
-}
-if {$root_buffer eq ""} {
-    fail "no ungated clk_core buffer starts an eco branch that arrives by $::eco_leaf_arrival_target_ns ns"
-}
-puts "eco branch from [$root_buffer getName], predicted leaf arrival $root_prediction ns"
-lassign [$root_buffer getLocation] start_x start_y
-set rise [expr {abs($end_y - $start_y)}]
-set run [expr {abs($end_x - $start_x)}]
-set length [expr {$rise + $run}]
-set stages [expr {max(1, int(ceil([microns $length] / $::eco_branch_spacing)))}]
-set previous_net [[$root_buffer findITerm X] getNet]
-for {set stage 1} {$stage <= $stages} {incr stage} {
-    set distance [expr {$length * $stage / $stages}]
-    if {$distance <= $rise} {
-        set x $start_x
-        set y [expr {$start_y + ($end_y > $start_y ? 1 : -1) * $distance}]
-    } else {
-        set x [expr {$start_x + ($end_x > $start_x ? 1 : -1) * ($distance - $rise)}]
-        set y $end_y
-    }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::eco_leaf_buffer] "eco_branch_buffer_$stage"]
-    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $previous_net
-    set previous_net [odb::dbNet_create $block "eco_branch_$stage"]
-    $previous_net setSigType CLOCK
-    [$buffer findITerm X] connect $previous_net
-}
-foreach buffer $leaf_buffers {
-    [$buffer findITerm A] connect $previous_net
-}
-connect_supplies
-estimate_parasitics -placement
-foreach buffer $leaf_buffers {
-    puts "eco leaf [$buffer getName]: mean arrival [leaf_mean_arrival [[$buffer findITerm X] getNet]] ns, clock mean $mean ns, $stages branch stages from [$root_buffer getName]"
+    set clusters [gather_clusters $sinks $::clock_leaf_max_sinks $::clock_leaf_max_span]
+    set region_pins [concat $region_pins [split_clock_gate $gate $clusters]]
 }
 
-# port register leaves
-# The port registers' leaves hang one level below the rest of the tree's, so
-# the kick outputs lose their margin. Each leaf that clocks mostly port
-# registers is moved up onto its parent's input net, one buffer earlier.
-set port_leaves {}
-foreach inst [$block getInsts] {
-    if {![string match "clkbuf_leaf_*" [$inst getName]]} {
-        continue
-    }
-    set ports 0
-    set others 0
-    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        if {[regexp {^u_io_(in|out)\.} [[$iterm getInst] getName]]} {
-            incr ports
-        } else {
-            incr others
-        }
-    }
-    if {$ports < 2 * $others || $ports == 0} {
-        continue
-    }
-    set input [$inst findITerm A]
-    set parent ""
-    foreach iterm [[$input getNet] getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set parent [$iterm getInst]
-        }
-    }
-    if {$parent eq "" || ![string match "*clkbuf*" [[$parent getMaster] getName]]} {
-        continue
-    }
-    set grandparent_net [[$parent findITerm A] getNet]
-    $input disconnect
-    $input connect $grandparent_net
-    lappend port_leaves $inst
-}
-puts "port register leaves moved up one level: [llength $port_leaves]"
+# regions over the groups, gates and eco leaves
+set region_pins [concat $region_pins $eco_inputs]
+set branch_pins [drive_clusters [gather_clusters $region_pins $::clock_region_max_pins $::clock_region_max_span] \
+    $::clock_region_inverter clk_core_region]
 
-# port registers left on other leaves join the nearest moved leaf
-set rejoined 0
-foreach inst [$block getInsts] {
-    if {![is_flop $inst] || ![regexp {^u_io_(in|out)\.} [$inst getName]]} {
-        continue
-    }
-    set clock_pin [$inst findITerm CLK]
-    set on_port_leaf 0
-    foreach iterm [[$clock_pin getNet] getITerms] {
-        if {[$iterm isOutputSignal] && [lsearch -exact $port_leaves [$iterm getInst]] >= 0} {
-            set on_port_leaf 1
-        }
-    }
-    if {$on_port_leaf} {
-        continue
-    }
-    lassign [$inst getLocation] x y
+# idle SRAM clock pins
+# Port 1 of each SRAM is held idle, and its clock pin sits at the macro's far
+# corner, away from every register. Each gets a group and a leaf buffer of
+# its own, driven from the nearest region, rather than a branch of its own.
+# The group buffer sits beside the region inverter and the leaf buffer near
+# the pin, so that neither drives a long wire alone.
+foreach entry $idle {
+    lassign $entry x y iterm
     set nearest ""
-    set nearest_distance 1e12
-    foreach leaf $port_leaves {
-        lassign [$leaf getLocation] leaf_x leaf_y
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$distance < $nearest_distance} {
-            set nearest $leaf
+    set nearest_distance 0
+    foreach region $branch_pins {
+        set distance [expr {abs([lindex $region 0] - $x) + abs([lindex $region 1] - $y)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+            set nearest [[lindex $region 2] getInst]
+            set nearest_point [lrange $region 0 1]
             set nearest_distance $distance
         }
     }
-    $clock_pin disconnect
-    $clock_pin connect [[$nearest findITerm X] getNet]
-    incr rejoined
+    set point [point_toward [list $x $y] $nearest_point [dbu $::clock_idle_leaf_reach]]
+    set leaf [drive_clusters [list [list $entry]] $::clock_leaf_buffer clk_core_leaf $point]
+    set group [drive_clusters [list $leaf] $::clock_group_buffer clk_core_group $nearest_point]
+    move_pins $group [[signal_iterm $nearest output] getNet]
+    puts "[$iterm getName]: group and leaf buffers on [$nearest getName], [format %.0f [microns $nearest_distance]] um away"
 }
-puts "port registers moved onto those leaves: $rejoined"
+
+# branches, spine and trunk
+# The trunk runs up the centre corridor from the pin to the height of the
+# regions' centre, where the spine inverters sit, each driving the wires out
+# to a few branch inverters. A branch inverter sits between its regions and
+# the trunk's top, as far toward the top as its wire limit allows. The trunk
+# inverters sit half way up; since the spine inverters all sit at the top,
+# only their number limits a trunk inverter's load.
+set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set pin_y [expr {[[$block getCoreArea] yMin] + [dbu 3.0]}]
+set top [list $pin_x [lindex [centroid $branch_pins] 1]]
+set spine_pins {}
+foreach cluster [gather_clusters $branch_pins $::clock_branch_max_regions $::clock_branch_max_span] {
+    set point [driver_point $cluster $top $::clock_branch_max_span]
+    set spine_pins [concat $spine_pins [drive_clusters [list $cluster] $::clock_branch_inverter clk_core_branch $point]]
+}
+set trunk_pins [drive_clusters [gather_clusters $spine_pins $::clock_spine_max_branches $::clock_spine_max_span $top] \
+    $::clock_spine_inverter clk_core_spine $top]
+set middle [list $pin_x [expr {($pin_y + [lindex $top 1]) / 2}]]
+set trunk_pins [drive_clusters [gather_clusters $trunk_pins $::clock_trunk_max_spines $::clock_spine_max_span] \
+    $::clock_trunk_inverter clk_core_trunk $middle]
+
+# root buffer at the clk_core pin
+# The port's driver would take the trunk's wire slowly, so a buffer at the pin
+# sharpens the edge. It is a buffer rather than an inverter, whose input
+# would load the port five times as much.
+set pin_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_root_buffer] clk_core_pin_buffer]
+place_centred $pin_buffer $pin_x $pin_y
+set pin_net [odb::dbNet_create $block clk_core_pin]
+$pin_net setSigType CLOCK
+[$pin_buffer findITerm X] connect $pin_net
+[$pin_buffer findITerm A] connect $core_net
+move_pins $trunk_pins $pin_net
+connect_supplies
+puts "clk_core tree: [array get ::clock_tree_count]"
+
+# clk_fabric tree, by the tree builder
+# Only the clk_fabric nets are listed, so the clk_core tree above is kept; a
+# net behind a clock gate gets a tree only if it is listed. The builder reads
+# the list as names separated by spaces, with the database's escapes.
+# The tree's non-default rules are left off: repair after the tree stops on
+# them (ODB-0445), and global routing fails on them (GRT-0183).
+log_step "clk_fabric tree"
+set fabric_net [[$block findBTerm clk_fabric] getNet]
+set fabric_nets [list [$fabric_net getName]]
+foreach iterm [$fabric_net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
+        lappend fabric_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+}
+clock_tree_synthesis -root_buf $::clock_root_buffer -buf_list $::clock_buffers -clk_nets [join $fabric_nets " "] \
+    -sink_clustering_enable -balance_levels -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+
+# root buffer at the clk_fabric pin
+# The port's driver takes the wire to the tree's root slowly, so a buffer at
+# the pin sharpens the edge. The tree builder skips a net that already has a
+# clock buffer, so it is added after the tree.
+set pin_box [[lindex [[$block findBTerm clk_fabric] getBPins] 0] getBBox]
+set fabric_pin_x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+set fabric_pin_y [microns [expr {[[$block getCoreArea] yMin] + [dbu 3.0]}]]
+insert_buffer -buffer_cell $::clock_root_buffer -net [get_nets [$fabric_net getName]] \
+    -location [list $fabric_pin_x $fabric_pin_y] -buffer_name clk_fabric_pin_buffer -net_name clk_fabric_pin
+
+# propagated clocks from here on
+set ::clock_tree_built 1
+read_sdc $::func_sdc
+set_wire_estimates
 estimate_parasitics -placement
+foreach buffer $leaf_buffers {
+    puts "eco leaf [$buffer getName]: mean arrival [leaf_mean_arrival [[signal_iterm $buffer output] getNet]] ns, clock mean [mean_clock_arrival clk_core] ns"
+}
 
 # timing repair at both corners
 # The test ports are left free, as in placement, so that shift paths get hold repair.
