@@ -7,7 +7,7 @@ import odb
 SRAM_MASTER = "sky130_sram_2kbyte_1rw1r_32x512_8"
 SUPPLY_NETS = {"POWER": "vccd1", "GROUND": "vssd1"}
 SIGNAL_LAYERS = {"met1", "met2", "met3", "met4"}
-ECO_ZONE_X = (900.0, 1575.0)
+ECO_ZONE_X = (900.0, 1530.0)
 ECO_ZONE_DEPTH = 400.0
 TAP_FREE_SLIVER = 14.0
 

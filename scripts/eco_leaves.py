@@ -22,7 +22,7 @@ PORT_UNIT = "u_io_out."
 CLOCK = "clk_core"
 
 # eco pin zone on the north edge; its depth is the one the floorplan keeps free of SRAMs
-ZONE_X_UM = (900.0, 1575.0)
+ZONE_X_UM = (900.0, 1530.0)
 ZONE_DEPTH_UM = 400.0
 
 # the eco moves 66 kick and 4 interlock port registers onto these leaves

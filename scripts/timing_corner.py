@@ -107,9 +107,11 @@ def open_corner(database, corner, sdc, views, spef_directory, extracted_spef):
         check_annotation(design, f"the extraction {extracted_spef}")
         parasitics = "estimated: OpenRCX on the routed wires with the flow kit's one rule set (no sign-off SPEF)"
     else:
-        # the flow's own estimate, from placement, with its layer values
-        tcl(design, "set_wire_rc -signal -layer met2")
-        tcl(design, "set_wire_rc -clock -layer met3")
+        # the flow's own estimate, from placement, with the platform's layer values
+        set_rc = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "sky130hd" / "setRC.tcl"
+        if not set_rc.is_file():
+            raise CheckError(f"wire values {set_rc} not found")
+        tcl(design, f"source {set_rc}")
         tcl(design, "estimate_parasitics -placement")
         parasitics = "estimated from placement (no sign-off SPEF; database not routed)"
     timing = Timing(design)

@@ -5,6 +5,6 @@
 # scan-chain order, and repair with clock buffers, clock gates and SRAMs held
 # fixed. The budgets become those of the eco revision: pickup input 55%,
 # kick output and interlock input 65%.
-set eco_pin_zone {900.0 1575.0}
+set eco_pin_zone {900.0 1530.0}
 set eco_pin_edge top
 set eco_instance_limit 2000

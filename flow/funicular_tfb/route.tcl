@@ -2,8 +2,10 @@
 # About 475 nets cross the south SRAM row between the south band and the core,
 # through the corridor and the two 60 um gaps, on met2 and met4 only. With
 # 0.3, 0.2, 0.1 and 0.05 global route overflowed 425 times there, so the
-# vertical layers keep every track.
-set route_layer_adjustments {met1 0.2 met2 0.0 met3 0.1 met4 0.0}
+# vertical layers keep every track. With met1 at 0.2 the global routes put
+# 41% of the wire on met1, and the detailed router's first pass found 27,926
+# met1 shorts, so met1 gives up half its tracks to the pins.
+set route_layer_adjustments {met1 0.5 met2 0.0 met3 0.1 met4 0.0}
 
 # strip kept free of cells above each SRAM's top edge: one routing tile
 set sram_top_strip 7.6

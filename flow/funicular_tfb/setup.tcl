@@ -51,7 +51,15 @@ set scan_chains {
 }
 
 # placement
-set place_density 0.60
+# At a target density of 0.60 the unit clusters routed with 45,000 violations
+# after the first detailed-route pass, most of them met1 shorts between cell
+# pins. Cells cover about a tenth of the free core, so the clusters can spread.
+set place_density 0.45
+
+# Nets longer than this are buffered in the placement repair. The shadow bank
+# in the south band reaches the units over up to 1,900 um, and such nets broke
+# the antenna rule even with the driver's diffusion counted.
+set max_wire_length 500.0
 
 # port registers sit beside their pins on the west and east edges
 set port_register_ports {pu_pos* pu_plane turn_mark ilk_ret* kick_*}
@@ -65,8 +73,9 @@ set capture_register_gap 8.0
 
 # The kick stage's last rank, the registers of u_kick that feed u_io_out, sits
 # under the eco pin zone on the north edge, where the eco's port registers
-# will join its clock leaves.
-set eco_zone_x {900.0 1575.0}
+# will join its clock leaves. The zone ends short of the die's centre line
+# (1,532 um), so that the moved pins stay in the west half.
+set eco_zone_x {900.0 1530.0}
 set eco_rank_units {u_kick u_io_out}
 set eco_rank_depth 40.0
 

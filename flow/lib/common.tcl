@@ -66,10 +66,12 @@ proc connect_supplies {} {
     global_connect
 }
 
-# sign-off's parasitics are extracted; this estimate uses the LEF's layer values
+# wire estimates before extraction
+# The platform's per-layer values are fitted to extracted designs. The LEF's
+# own values, used before, give about half the capacitance: a design at
+# +0.1 ns after the tree read -1.46 ns at global route.
 proc set_wire_estimates {} {
-    set_wire_rc -signal -layer met2
-    set_wire_rc -clock -layer met3
+    source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 }
 
 proc instances_of_master {pattern} {

@@ -35,8 +35,10 @@ set planned [concat $planned $captures]
 report_planned_registers $planned $::report_dir/planned_registers.txt
 
 # full placement with the chains
+# Timing-driven, because the worst path after the tree started at a pipeline
+# tag register placed with its unit, 5 ns of buffers away from its loads.
 log_step "global placement"
-global_placement -density $::place_density
+global_placement -density $::place_density -timing_driven
 foreach inst $planned {
     $inst setPlacementStatus PLACED
 }
@@ -51,7 +53,7 @@ log_step "electrical repair"
 # capture registers beside the pins the nets need none; they are kept from
 # every repair, this one and the later ones.
 set_dont_touch [sram_read_nets $::capture_pin_pattern]
-repair_design -slew_margin 15 -cap_margin 15
+repair_design -slew_margin 15 -cap_margin 15 -max_wire_length $::max_wire_length
 log_step "legal placement"
 detailed_placement -max_displacement {1000 300}
 connect_supplies

@@ -116,19 +116,26 @@ grt::set_congestion_iterations 3
 
 # timing at global route, both corners
 # A miss here is repaired with the test ports free, as after the tree, and
-# the changed nets are routed again.
+# the design is then routed again in full. The incremental route refused the
+# SRAM edge tiles' overflow of one (GRT-0232), even when allowed.
 estimate_parasitics -global_routing
-if {[worst_slack_at ss max] < 0.0 || [worst_slack_at ff min] < 0.0} {
+set setup_slack [worst_slack_at ss max]
+set hold_slack [worst_slack_at ff min]
+puts "timing at global route: setup [format %.3f $setup_slack] ns at ss, hold [format %.3f $hold_slack] ns at ff"
+if {$setup_slack < 0.0 || $hold_slack < 0.0} {
     log_step "timing repair"
     unset_case_analysis $test_ports
-    global_route -start_incremental
     repair_design -slew_margin 15 -cap_margin 15
     repair_timing -setup -hold -hold_margin $::route_hold_margin_ns -repair_tns 100
     join_unit_regions
     detailed_placement
-    global_route -end_incremental -congestion_report_file $::report_dir/congestion_repair.rpt
     set_case_analysis 0 $test_ports
+    log_step "global route after repair"
+    global_route -congestion_iterations 50 -allow_congestion \
+        -congestion_report_file $::report_dir/congestion_repair.rpt
+    write_guides $::build_dir/route.guide
     estimate_parasitics -global_routing
+    puts "timing after repair: setup [format %.3f [worst_slack_at ss max]] ns at ss, hold [format %.3f [worst_slack_at ff min]] ns at ff"
 }
 report_stage global_route
 
