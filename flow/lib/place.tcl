@@ -35,10 +35,10 @@ set planned [concat $planned $captures]
 report_planned_registers $planned $::report_dir/planned_registers.txt
 
 # full placement with the chains
-# Timing-driven, because the worst path after the tree started at a pipeline
-# tag register placed with its unit, 5 ns of buffers away from its loads.
+# Not timing-driven: this placer keeps the repair's buffers from an early
+# iteration (overflow 0.63), and the placement then read -19.2 ns at ss.
 log_step "global placement"
-global_placement -density $::place_density -timing_driven
+global_placement -density $::place_density
 foreach inst $planned {
     $inst setPlacementStatus PLACED
 }
