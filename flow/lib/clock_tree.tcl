@@ -115,6 +115,7 @@ proc gather_clusters {entries max_count max_span {anchor {}}} {
 proc legal_point {x y} {
     set block [ord::get_db_block]
     set margin [dbu $::clock_macro_margin]
+    set core [$block getCoreArea]
     if {![info exists ::clock_macro_boxes]} {
         set ::clock_macro_boxes {}
         foreach inst [$block getInsts] {
@@ -131,11 +132,17 @@ proc legal_point {x y} {
         if {$x <= $x_min || $x >= $x_max || $y <= $y_min || $y >= $y_max} {
             continue
         }
-        set moves [list [list [expr {$x - $x_min}] $x_min $y] [list [expr {$x_max - $x}] $x_max $y] \
-            [list [expr {$y - $y_min}] $x $y_min] [list [expr {$y_max - $y}] $x $y_max]]
+        # SRAMs flush with the core's edge can only be left on their inner sides
+        set moves {}
+        foreach move [list [list [expr {$x - $x_min}] $x_min $y] [list [expr {$x_max - $x}] $x_max $y] \
+            [list [expr {$y - $y_min}] $x $y_min] [list [expr {$y_max - $y}] $x $y_max]] {
+            lassign $move distance move_x move_y
+            if {$move_x > [$core xMin] && $move_x < [$core xMax] && $move_y > [$core yMin] && $move_y < [$core yMax]} {
+                lappend moves $move
+            }
+        }
         lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
     }
-    set core [$block getCoreArea]
     set x [expr {min(max($x, [$core xMin] + $margin), [$core xMax] - $margin)}]
     set y [expr {min(max($y, [$core yMin] + $margin), [$core yMax] - $margin)}]
     return [list $x $y]

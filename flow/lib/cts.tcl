@@ -235,7 +235,9 @@ repair_timing -setup -hold -hold_margin $::hold_margin_ns -repair_tns 100
 # legal placement
 log_step "legal placement"
 join_unit_regions
-detailed_placement -max_displacement {500 100}
+check_or_keep cts {
+    detailed_placement -max_displacement {500 100}
+}
 connect_supplies
 check_or_keep cts {
     check_placement -verbose
