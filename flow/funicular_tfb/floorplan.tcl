@@ -143,15 +143,6 @@ set gap_boxes [list \
     $corridor_llx $north_y $corridor_urx $north_top \
     $corridor_llx $south_y $corridor_urx $south_top \
 ]
-
-# The corridor's and the south gaps' mouths in the south band take every
-# crossing net, and global routing overflowed there by one track in 15 tiles
-# while the register file's cells sat in the mouths. Their cells keep clear.
-set mouth_depth 30.0
-lappend gap_boxes \
-    [expr {$dl0_x + $sram_width}] [expr {$south_y - $mouth_depth}] $dl1_x $south_y \
-    [expr {$fir1_x + $sram_width}] [expr {$south_y - $mouth_depth}] $fir2_x $south_y \
-    $corridor_llx [expr {$south_y - $mouth_depth}] $corridor_urx $south_y
 foreach {llx lly urx ury} $gap_boxes {
     set blockage [odb::dbBlockage_create $block [dbu $llx] [dbu $lly] [dbu $urx] [dbu $ury]]
     $blockage setSoft

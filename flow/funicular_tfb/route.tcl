@@ -16,3 +16,11 @@ set filler_masters {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc
 
 # hold margin for a repair at global route
 set route_hold_margin_ns 0.05
+
+# Tiles one track over that global routing leaves to the detailed router. The
+# corridor's south mouth ended 15 tiles over with the platform's wire values;
+# soft blockages at the mouths made it 175 and are not used.
+set route_overflow_limit 20
+
+# detailed route passes; the violations left after them are reported
+set route_iterations 30

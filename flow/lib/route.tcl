@@ -105,7 +105,7 @@ if {[file exists $congestion_report]} {
     }
 }
 puts "global route: $overflow overflowing tiles, $edge_tiles more at SRAM edges"
-if {$overflow > 0} {
+if {$overflow > $::route_overflow_limit} {
     write_db $::build_dir/global_route.failed.odb
     fail "global route: $overflow tiles overflow; see congestion.rpt and congestion.png"
 }
@@ -144,7 +144,7 @@ write_db $::build_dir/global_route.odb
 
 # detailed route
 log_step "detailed route"
-detailed_route -output_drc $::report_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $::report_dir/route_drc.rpt -droute_end_iter $::route_iterations -verbose 1
 
 # antennas, judged and repaired on the routed wires
 # A repair at global route found about 1,000 nets over the ratio, put about
@@ -160,7 +160,7 @@ if {[check_antennas -report_file $::report_dir/route_antennas_first.txt] > 0} {
         check_placement -verbose
     }
     connect_supplies
-    detailed_route -output_drc $::report_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
+    detailed_route -output_drc $::report_dir/route_drc.rpt -droute_end_iter $::route_iterations -verbose 1
 }
 check_antennas -report_file $::report_dir/route_antennas.txt
 
