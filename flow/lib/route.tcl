@@ -117,7 +117,9 @@ grt::set_congestion_iterations 3
 # timing at global route, both corners
 # A miss here is repaired with the test ports free, as after the tree, and
 # the design is then routed again in full. The incremental route refused the
-# SRAM edge tiles' overflow of one (GRT-0232), even when allowed.
+# SRAM edge tiles' overflow of one (GRT-0232), even when allowed. Setup
+# repair on the global routes spent over 25 minutes in its first pass over
+# 205 endpoints without a result, so it is limited to a few passes.
 estimate_parasitics -global_routing
 set setup_slack [worst_slack_at ss max]
 set hold_slack [worst_slack_at ff min]
@@ -126,7 +128,10 @@ if {$setup_slack < 0.0 || $hold_slack < 0.0} {
     log_step "timing repair"
     unset_case_analysis $test_ports
     repair_design -slew_margin 15 -cap_margin 15
-    repair_timing -setup -hold -hold_margin $::route_hold_margin_ns -repair_tns 100
+    log_step "hold repair"
+    repair_timing -hold -hold_margin $::route_hold_margin_ns
+    log_step "setup repair"
+    repair_timing -setup -repair_tns 0 -max_passes $::route_setup_passes -skip_last_gasp
     join_unit_regions
     detailed_placement
     set_case_analysis 0 $test_ports
