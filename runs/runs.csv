@@ -5,3 +5,7 @@ run,commit,stage,fir_taps,cells_synth,setup_wns_ns,setup_tns_ns,hold_wns_ns,over
 04-clock-tree-trials,7501044,clock tree,5,43157,,,,,,,best probe 2.975 ns mean 3.526 ns max before repair; stock builder cannot meet 3.0 ns
 05-capture-placement,d668e2e (in a copy),clock tree,5,43157,0.647,0.000,0.077,,,46.02,capture registers beside dout pins: 0 buffered dout nets, 24.8 um worst
 06-antennas-and-detailed-route,7501044 placement,detailed route (stopped),5,43157,0.205,0.000,0.054,6,455 at iteration 12,46.02,1204 antenna pins at global route; repair reroute hangs; detailed route converging slowly
+07a-global-route,317d940+placement changes,global route (repair stopped),5,43157,-1.457,,0.068,0,,46.02,density 0.45; long nets buffered; met1 0.5; LEF wire values underestimate capacitance; incremental repair refused edge overflow (GRT-0232)
+07b-wire-values,a67b1fc+placement changes,global route (overflow),5,43157,-0.026,-0.153,0.057,15,,46.02,platform wire values; flow-built clk_core tree insertion 2.216/2.818/3.030 ns; 15 tiles over at the south mouths
+07c-timing-driven-placement,41c3f96,placement (stopped),5,43157,-19.206,-685.446,0.088,,,46.02,timing-driven global placement kept early repair buffers; reverted in 4139ba5
+07d-mouth-blockages,811859c (in build/flow),global route (overflow),5,43157,-0.031,-0.081,0.084,175,,46.02,soft blockages at the south mouths moved cells into the corridor; clk_core 2.174/2.776/3.053 ns; six eco leaves 43-49 fF
