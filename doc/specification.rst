@@ -130,6 +130,13 @@ The stage-j tag, kept by ctrl, gives the plane, the slot index, the priming
 state and the live flag of the word in stage j, and marks slot 0 of a new
 bank.
 
+The plane bits that select coefficients, gains and word halves across a whole
+unit are registered again inside that unit, one copy for each delay line,
+vector-sum lane, FIR tap and kicker, from the previous stage's tag with the
+same reset. Each copy equals the stage tag in every cycle, so no register in
+ctrl drives a select a millimetre away. For the same reason each kicker keeps
+its own copy of the stage-11 transport word that feeds its multiplier.
+
 Memories
 --------
 

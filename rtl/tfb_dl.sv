@@ -27,6 +27,7 @@ module tfb_dl
   logic [15:0] bypass_b;
   logic zero_s2;
   logic zero_s3;
+  logic plane_s3;
 
   // delay for the slot in stage 1
   // The slot on which a new bank starts reads with the shadow delay, since the
@@ -70,8 +71,21 @@ module tfb_dl
     zero_s3 <= zero_s2;
   end
 
+  // plane of stage 3, a copy for this delay line
+  // The copy loads the stage 2 tag's plane in every cycle and resets with the
+  // tag pipeline, so it always equals the stage 3 tag's plane. The keep
+  // attribute stops synthesis from merging it with the other delay lines' copies.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      plane_s3 <= 1'b0;
+    end else begin
+      plane_s3 <= tags[2].plane;
+    end
+  end
+
   // delayed word of the plane in stage 3
-  assign dl_word = zero_s3 ? bypass_b : (tags[3].plane ? captured[31:16] : captured[15:0]);
+  assign dl_word = zero_s3 ? bypass_b : (plane_s3 ? captured[31:16] : captured[15:0]);
 
   // active delay
   tfb_clock_gate u_load_gate (

@@ -29,6 +29,7 @@ module tfb_fir
   logic signed [33:0] sum_s9;
   logic load_clock;
   logic [FIR_TAPS-1:0][1:0][15:0] active_coef;
+  logic [FIR_TAPS-1:0] plane_s7;
 
   // history access, shared by every history SRAM
   // Reads and writes fall in alternate cycles, and the write takes the SRAMs in
@@ -85,10 +86,26 @@ module tfb_fir
     end
 
     // history term, zero until it is live
-    assign term[k] = !tags[7].tap_live[k] ? 16'd0 : (tags[7].plane ? captured[31:16] : captured[15:0]);
+    assign term[k] = !tags[7].tap_live[k] ? 16'd0 : (plane_s7[k] ? captured[31:16] : captured[15:0]);
   end
 
   assign term[0] = y_s7;
+
+  // plane of stage 7, one copy per tap
+  // Each copy loads the stage 6 tag's plane in every cycle and resets with the
+  // tag pipeline, so it always equals the stage 7 tag's plane. A copy per tap
+  // keeps the selects beside their multiplier, and the keep attribute stops
+  // synthesis from merging the copies.
+  for (genvar j = 0; j < FIR_TAPS; j++) begin : g_plane
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        plane_s7[j] <= 1'b0;
+      end else begin
+        plane_s7[j] <= tags[6].plane;
+      end
+    end
+  end
 
   // products, stage 8
   tfb_clock_gate u_run_gate (
@@ -100,7 +117,7 @@ module tfb_fir
 
   for (genvar j = 0; j < FIR_TAPS; j++) begin : g_tap
     always_ff @(posedge run_clock) begin
-      product[j] <= $signed(active_coef[j][tags[7].plane]) * term[j];
+      product[j] <= $signed(active_coef[j][plane_s7[j]]) * term[j];
     end
   end
 

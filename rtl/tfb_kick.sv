@@ -14,7 +14,6 @@ module tfb_kick
 );
 
   logic run_clock;
-  word_t z_x;
   logic [13:0] live_line;
   logic [14:0] live_taps;
   logic gain_clock;
@@ -23,7 +22,7 @@ module tfb_kick
   logic [3:0][2:0] active_fine;
   logic [2:0] largest_fine;
 
-  // transport, stage 11, and live flags of the fine delay line
+  // live flags of the fine delay line
   tfb_clock_gate u_run_gate (
     .clk(clk),
     .enable(run),
@@ -39,17 +38,28 @@ module tfb_kick
     end
   end
 
-  always_ff @(posedge run_clock) begin
-    z_x <= z_s10;
-  end
-
   // one kicker each
   for (genvar k = 0; k < 4; k++) begin : g_kicker
+    logic plane_s11;
     logic lane_clock;
+    word_t z_x;
     logic signed [31:0] product;
     word_t w13;
     logic [13:0][15:0] line;
     logic [14:0][15:0] taps;
+
+    // plane of stage 11, one copy per kicker
+    // The copy loads the stage 10 tag's plane in every cycle and resets with
+    // the tag pipeline, so it always equals the stage 11 tag's plane. The keep
+    // attribute stops synthesis from merging the four copies.
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        plane_s11 <= 1'b0;
+      end else begin
+        plane_s11 <= tags[10].plane;
+      end
+    end
 
     tfb_clock_gate u_lane_gate (
       .clk(clk),
@@ -58,9 +68,15 @@ module tfb_kick
       .gclk(lane_clock)
     );
 
+    // transport, stage 11, one copy per kicker kept apart by the keep attribute
+    (* keep *)
+    always_ff @(posedge lane_clock) begin
+      z_x <= z_s10;
+    end
+
     // gain product, stage 12, kick word, stage 13, and fine delay line
     always_ff @(posedge lane_clock) begin
-      product <= $signed(active_gain[k][tags[11].plane]) * z_x;
+      product <= $signed(active_gain[k][plane_s11]) * z_x;
       w13 <= narrow(36'(product));
       line <= {line[12:0], w13};
     end

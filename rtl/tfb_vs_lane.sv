@@ -6,15 +6,29 @@ module tfb_vs_lane
   input  logic scan_en,
   input  logic run,
   input  logic load,
-  input  logic plane,
+  input  logic plane_s2,
   input  logic [1:0][15:0] shadow_coef,
   input  word_t sample,
   output logic signed [31:0] product,
   output logic [1:0][15:0] active_coef
 );
 
+  logic plane_s3;
   logic run_clock;
   logic load_clock;
+
+  // plane of stage 3, a copy for this lane
+  // The copy loads the stage 2 tag's plane in every cycle and resets with the
+  // tag pipeline, so it always equals the stage 3 tag's plane. The keep
+  // attribute stops synthesis from merging it with the other lanes' copies.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      plane_s3 <= 1'b0;
+    end else begin
+      plane_s3 <= plane_s2;
+    end
+  end
 
   // weighted sample, stage 4
   tfb_clock_gate u_run_gate (
@@ -25,7 +39,7 @@ module tfb_vs_lane
   );
 
   always_ff @(posedge run_clock) begin
-    product <= $signed(active_coef[plane]) * sample;
+    product <= $signed(active_coef[plane_s3]) * sample;
   end
 
   // active coefficients of both planes
