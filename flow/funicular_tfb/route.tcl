@@ -14,9 +14,6 @@ set sram_top_strip 7.6
 set antenna_diode sky130_fd_sc_hd__diode_2
 set filler_masters {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 
-# hold margin and setup passes for a repair at global route
-set route_hold_margin_ns 0.05
-set route_setup_passes 3
 
 # Tiles one track over that global routing leaves to the detailed router. The
 # corridor's south mouth ended 15 tiles over with the platform's wire values;

@@ -10,7 +10,6 @@ set_dont_use_cells
 set_wire_estimates
 set_routing_layers -signal $::signal_layers -clock $::clock_layers
 set_placement_padding -masters $::tie_master -left 1 -right 1
-set test_ports [get_ports {scan_en test_mode scan_in[*]}]
 
 # layer adjustments
 # Set here rather than before placement, because the placer reads them too and
@@ -115,33 +114,15 @@ if {$overflow > $::route_overflow_limit} {
 grt::set_congestion_iterations 3
 
 # timing at global route, both corners
-# A miss here is repaired with the test ports free, as after the tree, and
-# the design is then routed again in full. The incremental route refused the
-# SRAM edge tiles' overflow of one (GRT-0232), even when allowed. Setup
-# repair on the global routes spent over 25 minutes in its first pass over
-# 205 endpoints without a result, so it is limited to a few passes.
+# No repair here: on the global routes every buffer that the repair inserts
+# sends the router back through its congestion rounds (updateDirtyRoutes
+# under makeRepeater), and the electrical repair ran 25 minutes without
+# finishing a pass. Misses at this point go to the ECO stage, which repairs on
+# the routed database with extracted parasitics.
 estimate_parasitics -global_routing
 set setup_slack [worst_slack_at ss max]
 set hold_slack [worst_slack_at ff min]
 puts "timing at global route: setup [format %.3f $setup_slack] ns at ss, hold [format %.3f $hold_slack] ns at ff"
-if {$setup_slack < 0.0 || $hold_slack < 0.0} {
-    log_step "timing repair"
-    unset_case_analysis $test_ports
-    repair_design -slew_margin 15 -cap_margin 15
-    log_step "hold repair"
-    repair_timing -hold -hold_margin $::route_hold_margin_ns
-    log_step "setup repair"
-    repair_timing -setup -repair_tns 0 -max_passes $::route_setup_passes -skip_last_gasp
-    join_unit_regions
-    detailed_placement
-    set_case_analysis 0 $test_ports
-    log_step "global route after repair"
-    global_route -congestion_iterations 50 -allow_congestion \
-        -congestion_report_file $::report_dir/congestion_repair.rpt
-    write_guides $::build_dir/route.guide
-    estimate_parasitics -global_routing
-    puts "timing after repair: setup [format %.3f [worst_slack_at ss max]] ns at ss, hold [format %.3f [worst_slack_at ff min]] ns at ff"
-}
 report_stage global_route
 
 connect_supplies
