@@ -2,11 +2,10 @@ import argparse
 import json
 import math
 import re
-import subprocess
 import sys
 from pathlib import Path
 
-from timing_corner import CORNERS, SRAM_MASTER, CheckError, open_corner, tcl
+from timing_corner import CORNERS, SRAM_MASTER, CheckError, open_corner, run_sessions, tcl
 
 SCRIPT = Path(__file__).resolve()
 CLOCKS = ("clk_core", "clk_fabric")
@@ -98,32 +97,12 @@ def summary(sinks):
 
 
 def run_corners(arguments):
-    for path in (arguments.db, arguments.sdc):
-        if not Path(path).is_file():
-            fail(f"input {path} not found")
-    out = Path(arguments.out)
-    out.parent.mkdir(parents=True, exist_ok=True)
-
     # one OpenROAD session for each corner
-    results = {}
-    for corner in CORNERS:
-        result_path = out.with_name(f"{out.stem}_{corner}.json")
-        log_path = out.with_name(f"{out.stem}_{corner}.log")
-        if result_path.exists():
-            result_path.unlink()
-        command = ["openroad", "-no_init", "-no_splash", "-exit", "-threads", str(arguments.threads),
-                   "-python", str(SCRIPT), "--session", "--corner", corner, "--db", arguments.db,
-                   "--sdc", arguments.sdc, "--views", arguments.views, "--result", str(result_path)]
-        if arguments.spef_dir is not None:
-            command += ["--spef-dir", arguments.spef_dir]
-        print(f"clock_report: {corner}: session log {log_path}")
-        with open(log_path, "w") as log:
-            status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode
-        if status != 0 or not result_path.is_file():
-            lines = log_path.read_text().splitlines()
-            print("\n".join(lines[-15:]))
-            fail(f"{corner}: the OpenROAD session exited with {status}, see {log_path}")
-        results[corner] = json.loads(result_path.read_text())
+    try:
+        results = run_sessions("clock_report", SCRIPT, CORNERS, arguments)
+    except CheckError as error:
+        fail(str(error))
+    out = Path(arguments.out)
 
     # table
     lines = [f"clock insertion delay, {arguments.db}",

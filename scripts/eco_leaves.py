@@ -2,13 +2,12 @@ import argparse
 import json
 import math
 import re
-import subprocess
 import sys
 from pathlib import Path
 
 from clock_report import clock_sinks
 from liberty_tables import Library, LibertyError
-from timing_corner import CheckError, cell_liberty, open_corner
+from timing_corner import CheckError, cell_liberty, open_corner, run_sessions
 
 SCRIPT = Path(__file__).resolve()
 FLOP = re.compile(r"sky130_fd_sc_hd__s?e?df\w+$")
@@ -222,32 +221,12 @@ def run_session(arguments):
 
 
 def run_corners(arguments):
-    for path in (arguments.db, arguments.sdc):
-        if not Path(path).is_file():
-            fail(f"input {path} not found")
-    out = Path(arguments.out)
-    out.parent.mkdir(parents=True, exist_ok=True)
-
     # one OpenROAD session for each corner
-    results = {}
-    for corner in SESSION_CORNERS:
-        result_path = out.with_name(f"{out.stem}_{corner}.json")
-        log_path = out.with_name(f"{out.stem}_{corner}.log")
-        if result_path.exists():
-            result_path.unlink()
-        command = ["openroad", "-no_init", "-no_splash", "-exit", "-threads", str(arguments.threads),
-                   "-python", str(SCRIPT), "--session", "--corner", corner, "--db", arguments.db,
-                   "--sdc", arguments.sdc, "--views", arguments.views, "--result", str(result_path)]
-        if arguments.spef_dir is not None:
-            command += ["--spef-dir", arguments.spef_dir]
-        print(f"eco_leaves: {corner}: session log {log_path}")
-        with open(log_path, "w") as log:
-            status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode
-        if status != 0 or not result_path.is_file():
-            lines = log_path.read_text().splitlines()
-            print("\n".join(lines[-15:]))
-            fail(f"{corner}: the OpenROAD session exited with {status}, see {log_path}")
-        results[corner] = json.loads(result_path.read_text())
+    try:
+        results = run_sessions("eco_leaves", SCRIPT, SESSION_CORNERS, arguments)
+    except CheckError as error:
+        fail(str(error))
+    out = Path(arguments.out)
 
     slow = results[ARRIVAL_CORNER]
     typical = results[SLEW_CORNER]

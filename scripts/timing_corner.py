@@ -1,5 +1,7 @@
+import json
 import os
 import re
+import subprocess
 from pathlib import Path
 
 SRAM_MASTER = "sky130_sram_2kbyte_1rw1r_32x512_8"
@@ -116,3 +118,33 @@ def open_corner(database, corner, sdc, views, spef_directory, extracted_spef):
         parasitics = "estimated from placement (no sign-off SPEF; database not routed)"
     timing = Timing(design)
     return tech, design, timing, parasitics
+
+
+def run_sessions(tool, script, corners, arguments):
+    """Runs script in one OpenROAD session for each corner and returns each session's JSON result."""
+    for path in (arguments.db, arguments.sdc):
+        if not Path(path).is_file():
+            raise CheckError(f"input {path} not found")
+    out = Path(arguments.out)
+    out.parent.mkdir(parents=True, exist_ok=True)
+
+    results = {}
+    for corner in corners:
+        result_path = out.with_name(f"{out.stem}_{corner}.json")
+        log_path = out.with_name(f"{out.stem}_{corner}.log")
+        if result_path.exists():
+            result_path.unlink()
+        command = ["openroad", "-no_init", "-no_splash", "-exit", "-threads", str(arguments.threads),
+                   "-python", str(script), "--session", "--corner", corner, "--db", arguments.db,
+                   "--sdc", arguments.sdc, "--views", arguments.views, "--result", str(result_path)]
+        if arguments.spef_dir is not None:
+            command += ["--spef-dir", arguments.spef_dir]
+        print(f"{tool}: {corner}: session log {log_path}")
+        with open(log_path, "w") as log:
+            status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode
+        if status != 0 or not result_path.is_file():
+            lines = log_path.read_text().splitlines()
+            print("\n".join(lines[-15:]))
+            raise CheckError(f"{corner}: the OpenROAD session exited with {status}, see {log_path}")
+        results[corner] = json.loads(result_path.read_text())
+    return results
