@@ -9,3 +9,4 @@ run,commit,stage,fir_taps,cells_synth,setup_wns_ns,setup_tns_ns,hold_wns_ns,over
 07b-wire-values,a67b1fc+placement changes,global route (overflow),5,43157,-0.026,-0.153,0.057,15,,46.02,platform wire values; flow-built clk_core tree insertion 2.216/2.818/3.030 ns; 15 tiles over at the south mouths
 07c-timing-driven-placement,41c3f96,placement (stopped),5,43157,-19.206,-685.446,0.088,,,46.02,timing-driven global placement kept early repair buffers; reverted in 4139ba5
 07d-mouth-blockages,811859c (in build/flow),global route (overflow),5,43157,-0.031,-0.081,0.084,175,,46.02,soft blockages at the south mouths moved cells into the corridor; clk_core 2.174/2.776/3.053 ns; six eco leaves 43-49 fF
+08-repair-at-global-route,b33824c,global route (repair stopped),5,43491,-6.546,,-0.009,15,,46.02,clock tree -0.039 ns; clk_core 2.323/2.770/2.991 ns; repair on global routes reroutes per buffer and was stopped
