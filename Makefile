@@ -39,14 +39,15 @@ define layout_picture
 	PICTURE_JSON=$(BUILD)/$(1)_picture.json PICTURE_PNG=$(REPORTS)/$(1).png $(KLAYOUT_PYTHON) scripts/layout_picture.py
 endef
 
-.PHONY: synth floorplan place cts route final gds signoff early views FORCE
+.PHONY: synth floorplan place cts global_route route final gds signoff early views FORCE
 synth: $(BUILD)/synth.v
 floorplan: $(REPORTS)/floorplan_checks.txt
 place: $(REPORTS)/placed_checks.txt
 cts: $(BUILD)/cts.odb
+global_route: $(BUILD)/global_route.odb
 route: $(BUILD)/routed.odb
-final: $(BUILD)/final.odb
-gds: $(BUILD)/final.gds
+final: $(BUILD)/final.odb $(REPORTS)/final.png
+gds: $(BUILD)/final.gds $(REPORTS)/final.png
 views: $(VIEWS)/$(SRAM).lef
 
 # every stage reruns only when the content of its inputs changes
@@ -132,14 +133,22 @@ $(STAMPS)/cts.hash: $(REPORTS)/placed_checks.txt FORCE
 $(BUILD)/cts.odb: $(STAMPS)/cts.hash
 	$(call openroad_stage,cts,flow/lib/cts.tcl)
 
-# global route with its congestion picture, antenna repair, detailed route, filler
-$(STAMPS)/route.hash: $(BUILD)/cts.odb FORCE
+# global route with its congestion picture and timing
+$(STAMPS)/global_route.hash: $(BUILD)/cts.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(BUILD)/cts.odb $(SRAM_VIEWS) $(FLOW_TCL) \
-		flow/lib/route.tcl flow/lib/regions.tcl flow/lib/report.tcl flow/$(DESIGN)/route.tcl \
+		flow/lib/global_route.tcl flow/lib/regions.tcl flow/lib/report.tcl flow/$(DESIGN)/route.tcl \
 		scripts/congestion_picture.py $(BUILD)/placed_picture.json constraints/$(DESIGN)_func.sdc
 
+$(BUILD)/global_route.odb: $(STAMPS)/global_route.hash
+	KLAYOUT_PYTHON=$(KLAYOUT_PYTHON) $(call openroad_stage,global_route,flow/lib/global_route.tcl)
+
+# detailed route, antenna repair, filler
+$(STAMPS)/route.hash: $(BUILD)/global_route.odb FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(BUILD)/global_route.odb $(BUILD)/route.guide $(SRAM_VIEWS) $(FLOW_TCL) \
+		flow/lib/route.tcl flow/lib/registers.tcl flow/$(DESIGN)/route.tcl constraints/$(DESIGN)_func.sdc
+
 $(BUILD)/routed.odb: $(STAMPS)/route.hash
-	KLAYOUT_PYTHON=$(KLAYOUT_PYTHON) $(call openroad_stage,route,flow/lib/route.tcl)
+	$(call openroad_stage,route,flow/lib/route.tcl)
 
 # final database, netlist and DEF; timing on extracted parasitics
 $(STAMPS)/final.hash: $(BUILD)/routed.odb FORCE
@@ -149,6 +158,10 @@ $(STAMPS)/final.hash: $(BUILD)/routed.odb FORCE
 
 $(BUILD)/final.odb: $(STAMPS)/final.hash
 	$(call openroad_stage,final,flow/lib/final.tcl)
+
+# picture of the final layout
+$(REPORTS)/final.png: $(BUILD)/final.odb scripts/layout_picture.py
+	$(call layout_picture,final)
 
 # GDS: the routed DEF merged with the kit's cell layouts and the SRAM's
 CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds

@@ -129,8 +129,9 @@ set branch_pins [drive_clusters [gather_clusters $region_pins $::clock_region_ma
 # Port 1 of each SRAM is held idle, and its clock pin sits at the macro's far
 # corner, away from every register. Each gets a group and a leaf buffer of
 # its own, driven from the nearest region, rather than a branch of its own.
-# The group buffer sits beside the region inverter and the leaf buffer near
-# the pin, so that neither drives a long wire alone.
+# The group buffer sits beside the region inverter, so that the region's
+# other pins are not slowed, and the leaf buffer near the pin. Where the
+# SRAM lies between the two, the group buffer drives the wire around it.
 foreach entry $idle {
     lassign $entry x y iterm
     set nearest ""
@@ -155,8 +156,9 @@ foreach entry $idle {
 # regions' centre, where the spine inverters sit, each driving the wires out
 # to a few branch inverters. A branch inverter sits between its regions and
 # the trunk's top, as far toward the top as its wire limit allows. The trunk
-# inverters sit half way up; since the spine inverters all sit at the top,
-# only their number limits a trunk inverter's load.
+# inverters sit part way up, at the block's trunk height; since the spine
+# inverters all sit at the top, only their number limits a trunk inverter's
+# load.
 set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set pin_y [expr {[[$block getCoreArea] yMin] + [dbu 3.0]}]
@@ -168,7 +170,7 @@ foreach cluster [gather_clusters $branch_pins $::clock_branch_max_regions $::clo
 }
 set trunk_pins [drive_clusters [gather_clusters $spine_pins $::clock_spine_max_branches $::clock_spine_max_span $top] \
     $::clock_spine_inverter clk_core_spine $top]
-set middle [list $pin_x [expr {($pin_y + [lindex $top 1]) / 2}]]
+set middle [list $pin_x [expr {round($pin_y + ([lindex $top 1] - $pin_y) * $::clock_trunk_height)}]]
 set trunk_pins [drive_clusters [gather_clusters $trunk_pins $::clock_trunk_max_spines $::clock_spine_max_span] \
     $::clock_trunk_inverter clk_core_trunk $middle]
 
