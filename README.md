@@ -10,16 +10,18 @@ through per-kicker gains, rounding, saturation and a fine delay. Coefficients,
 delays and gains are double-buffered behind a 32-bit AHB-Lite slave and swap
 at the turn marker. The block holds nine SRAMs at the default of five FIR taps.
 
-![placed layout](runs/01-trial-placement/placed.png)
+![placed layout](runs/09-first-detailed-route/placed_09a.png)
 
-*Placed layout of run 01 (commit 7270ace): SRAM rows with the centre
-corridor, the kick stage in the north-west band, the AHB slave in the south
-band; pins in red.*
+*Placed layout of run 09a (frozen RTL, commit 8aed3ca): the SRAM rows with
+the centre corridor, the kick stage in the north-west band, the register
+file in the south band; pins in red.*
 
 ## Targets and results
 
 Figures at ss name their run; runs are listed in `runs/runs.csv`. Run 08 is
-the flow at commit b33824c (RTL before the freeze), built in a clean worktree.
+the flow at commit b33824c (RTL before the freeze); runs 09a (commit 8aed3ca)
+and 09b (commit 30d1081) are the frozen RTL. Each was built in a clean
+worktree with 8 threads.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -27,12 +29,15 @@ the flow at commit b33824c (RTL before the freeze), built in a clean worktree.
 | latency, pickup port to kick port | at most 16 cycles | 15 cycles | bench run latency, signoff bench at fc932a2 |
 | cells (estimate 34,000 at FIR_TAPS = 5) | ceiling 68,000 | 43,500 at FIR_TAPS = 5 | synthesis in CI at 1a782e1 |
 | SRAMs | nine at FIR_TAPS = 5 | 9 | every run |
-| starting utilization | 46% | 46.02% | floorplan, run 08 |
+| starting utilization | 46% | 46.02% | floorplan, run 09a |
 | placed setup WNS at ss, func | at least -0.67 ns | -1.280 ns with the frozen RTL (missed; worst path from a FIR tap's plane copy); -2.690 ns before the freeze | CI at 1a782e1; run 08 |
 | SRAM read capture slack at ss | at least 2.5 ns | 4.872 ns worst, after the clock tree (typical-only SRAM view derated 10%: an estimate) | run 08 |
-| clk_core insertion delay at ss | at most 3.0 ns | 2.323 / 2.770 / 2.991 ns min / mean / max after the tree, estimated wires | run 08 |
-| ECO leaves at ss | at most 2.6 ns, not later than the mean, at most 60 fF | 2.323 to 2.344 ns against a mean of 2.770 ns; 43 to 49 fF | run 08 |
-| port registers from the clk_core mean | within 500 ps | -0.159 to +0.072 ns | run 08 |
+| setup and hold after the clock tree, func | at least 0 | setup +0.137 ns at ss, hold +0.075 ns at ff (estimated wires) | run 09b |
+| setup at global route | at least 0 | -7.068 ns at ss (AHB-Lite read data), hold -0.042 ns at ff | run 09a |
+| router violations | none | 0 after 20 passes | run 09a |
+| clk_core insertion delay at ss | at most 3.0 ns | 2.289 / 2.662 / 2.880 ns min / mean / max after the tree (2.765 ns at every register and clk0 pin), estimated wires | run 09b |
+| ECO leaves at ss | at most 2.6 ns, not later than the mean, at most 60 fF | 2.29 to 2.33 ns against a mean of 2.662 ns; 44 to 50 fF | run 09b, clock stage |
+| port registers from the clk_core mean | within 500 ps | -0.062 to +0.052 ns | run 09b, clock stage |
 | SRAM dout nets | no buffer, capture within 100 um | no buffer, 24.8 um worst (at the clock tree) | scripts/sram_nets.py, run 05 |
 | mutants | 85% of 30, 70% of 20 in control logic | 30 of 30, 20 of 20 | signoff mutants at fc932a2 |
 | coverage | 90% of lines and branches | 100% of lines, 99.4% of branches | signoff coverage at fc932a2 |
@@ -93,26 +98,33 @@ Closed:
 - Flow through placement at full size with `signoff --early` passing
   constrained, exceptions, sdc and taps; CI (`.ci/run`) passed from a clean
   clone with an empty HOME at commit 1a782e1 in 14 min 48 s.
-- clk_core tree built by the flow (commit a67b1fc): pin buffer, trunk up the
-  centre corridor, spine, branches, regions, then group buffers or clock-gate
-  copies and leaf buffers, the same stage count for every register; ECO
-  leaves one stage higher. 2.991 ns maximum after the tree in run 08, with
-  estimated wires.
+- clk_core tree built by the flow: pin buffer, trunk up the centre corridor,
+  spine, branches, regions, then group buffers or clock-gate copies and leaf
+  buffers, the same stage count for every register; ECO leaves one stage
+  higher. Within the 3.0 ns limit after the tree (run 09b, estimated wires).
+- Detailed routing converges: 0 router violations after 20 passes in 32
+  minutes (run 09a).
 - `make handoff` builds the hand-off views (tried on a clock-tree database;
   the full target waits for the first final database).
 
 Open:
-- Routing: run 08 is in its route stage; global route left 15 tiles one
-  track over at the corridor's south mouth (`runs/07-global-route-and-wire-values.rst`).
-- Timing: with the platform's wire values (commit 41c3f96) the placed design
-  reads -2.69 ns at ss, and -6.55 ns at global route, mostly the AHB-Lite
-  read data path and the tag-select paths that the RTL freeze replaces with
-  local copies; not yet run through the flow.
-- The GDS, the whole sign-off run and its pending list, IR drop, DRC, LVS.
+- Run 09b (commit 30d1081) is the first run that can reach the GDS; its
+  antenna repair, final database and GDS, and the whole sign-off run with
+  its pending list, IR drop, DRC and LVS, are the next steps of the first
+  full pass.
+- Timing after routing: global route reads -7.07 ns at ss on the AHB-Lite
+  read data and -1.38 ns on the FIR products, with slews up to 8.7 ns on
+  input port nets and shadow-bank nets. The repair on the global routes was
+  dropped (run 08), so these go to a repair stage on the routed database,
+  which is not written yet.
 - FIR_TAPS stays at 5. Taking the tap count whose cell count comes nearest
   34,000 would pick 4; that removes a tap and an SRAM to approach an
   estimate, whose basis (area-mapped multipliers, 26,980 cells) misses placed
   timing by 2.91 ns (`runs/02-area-mapping.rst`).
+- Weaknesses: the register file repeats one shadow-register block per group
+  (`duplicates` lists it; a change now needs a report's reason), and the
+  congestion picture overstates tile load against the global router's own
+  count.
 - The ECO revision.
 
 The design is not signed off.
