@@ -39,13 +39,14 @@ define layout_picture
 	PICTURE_JSON=$(BUILD)/$(1)_picture.json PICTURE_PNG=$(REPORTS)/$(1).png $(KLAYOUT_PYTHON) scripts/layout_picture.py
 endef
 
-.PHONY: synth floorplan place cts global_route route final gds signoff early views FORCE
+.PHONY: synth floorplan place cts global_route route antenna final gds signoff early views FORCE
 synth: $(BUILD)/synth.v
 floorplan: $(REPORTS)/floorplan_checks.txt
 place: $(REPORTS)/placed_checks.txt
 cts: $(BUILD)/cts.odb
 global_route: $(BUILD)/global_route.odb
-route: $(BUILD)/routed.odb
+route: $(BUILD)/detail_route.odb
+antenna: $(BUILD)/routed.odb
 final: $(BUILD)/final.odb $(REPORTS)/final.png
 gds: $(BUILD)/final.gds $(REPORTS)/final.png
 views: $(VIEWS)/$(SRAM).lef
@@ -142,13 +143,21 @@ $(STAMPS)/global_route.hash: $(BUILD)/cts.odb FORCE
 $(BUILD)/global_route.odb: $(STAMPS)/global_route.hash
 	KLAYOUT_PYTHON=$(KLAYOUT_PYTHON) $(call openroad_stage,global_route,flow/lib/global_route.tcl)
 
-# detailed route, antenna repair, filler
+# detailed route
 $(STAMPS)/route.hash: $(BUILD)/global_route.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(BUILD)/global_route.odb $(BUILD)/route.guide $(SRAM_VIEWS) $(FLOW_TCL) \
-		flow/lib/route.tcl flow/lib/registers.tcl flow/$(DESIGN)/route.tcl constraints/$(DESIGN)_func.sdc
+		flow/lib/route.tcl flow/$(DESIGN)/route.tcl constraints/$(DESIGN)_func.sdc
 
-$(BUILD)/routed.odb: $(STAMPS)/route.hash
+$(BUILD)/detail_route.odb: $(STAMPS)/route.hash
 	$(call openroad_stage,route,flow/lib/route.tcl)
+
+# antenna repair on the routed wires, filler
+$(STAMPS)/antenna.hash: $(BUILD)/detail_route.odb FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(BUILD)/detail_route.odb $(SRAM_VIEWS) $(FLOW_TCL) \
+		flow/lib/antenna.tcl flow/lib/registers.tcl flow/$(DESIGN)/route.tcl constraints/$(DESIGN)_func.sdc
+
+$(BUILD)/routed.odb: $(STAMPS)/antenna.hash
+	$(call openroad_stage,antenna,flow/lib/antenna.tcl)
 
 # final database, netlist and DEF; timing on extracted parasitics
 $(STAMPS)/final.hash: $(BUILD)/routed.odb FORCE

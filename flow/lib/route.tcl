@@ -1,5 +1,4 @@
 source flow/lib/common.tcl
-source flow/lib/registers.tcl
 source $::block_dir/route.tcl
 
 # detailed routing follows the guides of the global route stage
@@ -12,39 +11,7 @@ set_placement_padding -masters $::tie_master -left 1 -right 1
 read_guides $::build_dir/route.guide
 
 # detailed route
-# The routed database is kept before the antenna repair, for a look when that fails.
 log_step "detailed route"
 detailed_route -output_drc $::report_dir/route_drc.rpt -droute_end_iter $::route_iterations -verbose 1
-write_db $::build_dir/detail_route.odb
-
-# antennas, judged and repaired on the routed wires
-# A repair at global route found about 1,000 nets over the ratio, put about
-# 2,000 diodes on them after 700 jumpers, and its incremental reroute then did
-# not end. Most violations are gates whose wire reaches the driver only on a
-# higher layer, which the detailed router lays out differently anyway, so the
-# diodes go in once, on the routed wires, and the router then finishes the
-# touched nets.
-# The SRAM read nets were kept from every repair, which also refuses a diode
-# (ODB-0373); a diode adds no stage, so they are released for it.
-log_step "antenna repair"
-if {[check_antennas -report_file $::report_dir/route_antennas_first.txt] > 0} {
-    unset_dont_touch [sram_read_nets $::capture_pin_pattern]
-    repair_antennas $::antenna_diode -iterations 1 -ratio_margin 10
-    check_or_keep antenna {
-        check_placement -verbose
-    }
-    connect_supplies
-    detailed_route -output_drc $::report_dir/route_drc.rpt -droute_end_iter $::route_iterations -verbose 1
-}
-check_antennas -report_file $::report_dir/route_antennas.txt
-
-# filler cells over every free site
-log_step "filler"
-filler_placement $::filler_masters
-connect_supplies
-check_or_keep routed {
-    check_placement -verbose
-}
-
-save_stage routed
+save_stage detail_route
 log_step "done"
