@@ -29,7 +29,10 @@ foreach region [[ord::get_db_block] getRegions] {
 log_step "antenna repair"
 if {[check_antennas -report_file $::report_dir/route_antennas_first.txt] > 0} {
     unset_dont_touch [sram_read_nets $::capture_pin_pattern]
-    repair_antennas $::antenna_diode -iterations 1 -ratio_margin 10
+    # Jumpers only for now: the diodes for the idle SRAM port-1 tie nets
+    # landed on those pins, inside SRAMs flush with the core's edge, where no
+    # row is within reach (DPL-0036 on 63 diodes). What is left is reported.
+    repair_antennas $::antenna_diode -iterations 1 -ratio_margin 10 -jumper_only
     check_or_keep antenna {
         check_placement -verbose
     }
