@@ -61,3 +61,49 @@ The congestion picture counts the nets whose guides cross each tile edge
 against the adjusted tracks. It overstates the load against the global
 router's own count, since guides overlap and cover more than the route, and
 it is kept only to show where the load lies.
+
+Run 09b
+-------
+
+Commit 30d1081 from the clock stage on: the clock tree with the margin
+changes, then global route and detailed route as stages of their own. The
+antenna repair stopped again, now in its legaliser (``DPL-0036`` on 63
+diodes): the diodes for the idle SRAM port-1 tie nets were placed on those
+pins, on the outer edges of SRAMs flush with the core's edge (one at x 22 um
+inside DL2, another beyond the die's east edge), where no row is within
+reach. Opening the unit fences (commit 0f500b2) did not change
+that. The antenna stage now inserts jumpers only and reports the rest
+(commit c610853); it was run by hand from the
+``detail_route.odb`` of the route stage, followed by the final stage and the
+GDS stream, with the committed scripts and the Makefile's commands, so that
+``make gds`` repeats it (the route stage then runs again).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+   * - clock tree
+     - setup +0.137 ns, hold +0.075 ns; clk_core 2.289 / 2.662 / 2.880 ns
+       (estimated wires)
+   * - global route
+     - 5 tiles one over, 37 at SRAM edges; setup -5.393 ns at ss
+       (TNS -118.6 ns), hold -0.066 ns
+   * - detailed route
+     - 0 violations after 18 passes, 29 minutes::
+
+           30217 15522 14906 4224 1609 888 648 462 371 188 51 48 48 3 2 1 1 0
+
+   * - antenna stage
+     - the jumper-only repair changed nothing; 754 nets and 885 pins over
+       the ratio remain; 0 router violations after its routing pass
+   * - final, the flow's own extraction (one corner of rules)
+     - setup -6.310 ns at ss (TNS -161.1 ns), hold -0.043 ns at ff;
+       clk_core 1.589 / 1.879 / 2.001 ns; clk_fabric 2.331 / 2.556 /
+       3.378 ns; ECO leaves passing; 506,080 instances with filler
+
+The worst setup paths after routing are the AHB-Lite read data outputs
+(-6.31 ns, from ``u_regs.data_index_q`` through the read multiplexer to
+``ahb_hrdata``) and the FIR products (-1.94 ns). The flow's extraction uses
+the platform's single rule set, so these figures are estimates until
+sign-off's extraction at each corner has judged them.

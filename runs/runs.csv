@@ -11,3 +11,4 @@ run,commit,stage,fir_taps,cells_synth,setup_wns_ns,setup_tns_ns,hold_wns_ns,over
 07d-mouth-blockages,811859c (in build/flow),global route (overflow),5,43157,-0.031,-0.081,0.084,175,,46.02,soft blockages at the south mouths moved cells into the corridor; clk_core 2.174/2.776/3.053 ns; six eco leaves 43-49 fF
 08-repair-at-global-route,b33824c,global route (repair stopped),5,43491,-6.546,,-0.009,15,,46.02,clock tree -0.039 ns; clk_core 2.323/2.770/2.991 ns; repair on global routes reroutes per buffer and was stopped
 09a-first-detailed-route,8aed3ca,detailed route (antenna repair stopped),5,43500,-7.068,-110.466,-0.042,4,0 after 20 passes,46.02,frozen RTL; placed -1.280 ns; clock tree +0.187 ns; clk_core 2.254/2.746/3.071 ns; 783 antenna nets on the routed wires; diode refused on a dont_touch SRAM read net
+09b-first-gds,30d1081 (route stage) + c610853 (antenna stage by hand),GDS,5,43500,-6.310,-161.090,-0.043,5,0,46.02,flow extraction one corner; clk_core 1.589/1.879/2.001 ns routed; 754 antenna nets left (jumper-only repair changed nothing); ECO leaves pass

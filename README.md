@@ -10,11 +10,11 @@ through per-kicker gains, rounding, saturation and a fine delay. Coefficients,
 delays and gains are double-buffered behind a 32-bit AHB-Lite slave and swap
 at the turn marker. The block holds nine SRAMs at the default of five FIR taps.
 
-![placed layout](runs/09-first-detailed-route/placed_09a.png)
+![final layout](runs/09-first-detailed-route/final_09b.png)
 
-*Placed layout of run 09a (frozen RTL, commit 8aed3ca): the SRAM rows with
-the centre corridor, the kick stage in the north-west band, the register
-file in the south band; pins in red.*
+*Final layout of run 09b (frozen RTL): the SRAM rows with the centre
+corridor, the kick stage in the north-west band, the register file in the
+south band, filler in grey; pins in red.*
 
 ## Targets and results
 
@@ -34,14 +34,16 @@ worktree with 8 threads.
 | SRAM read capture slack at ss | at least 2.5 ns | 4.872 ns worst, after the clock tree (typical-only SRAM view derated 10%: an estimate) | run 08 |
 | setup and hold after the clock tree, func | at least 0 | setup +0.137 ns at ss, hold +0.075 ns at ff (estimated wires) | run 09b |
 | setup at global route | at least 0 | -7.068 ns at ss (AHB-Lite read data), hold -0.042 ns at ff | run 09a |
-| router violations | none | 0 after 20 passes | run 09a |
+| router violations | none | 0 after 18 passes, and 0 after the antenna stage | run 09b |
+| setup and hold after routing, func, flow's extraction | at least 0 | setup -6.310 ns at ss (AHB-Lite read data; FIR products -1.94 ns), hold -0.043 ns at ff (estimate: one corner of rules) | run 09b |
+| antenna rule | no violation | 754 nets, 885 pins (missed; no diode repair yet) | run 09b |
+| clk_core insertion at ss, routed, flow's extraction | at most 3.0 ns | 1.589 / 1.879 / 2.001 ns (estimate) | run 09b |
 | clk_core insertion delay at ss | at most 3.0 ns | 2.289 / 2.662 / 2.880 ns min / mean / max after the tree (2.765 ns at every register and clk0 pin), estimated wires | run 09b |
 | ECO leaves at ss | at most 2.6 ns, not later than the mean, at most 60 fF | 2.29 to 2.33 ns against a mean of 2.662 ns; 44 to 50 fF | run 09b, clock stage |
 | port registers from the clk_core mean | within 500 ps | -0.062 to +0.052 ns | run 09b, clock stage |
 | SRAM dout nets | no buffer, capture within 100 um | no buffer, 24.8 um worst (at the clock tree) | scripts/sram_nets.py, run 05 |
 | mutants | 85% of 30, 70% of 20 in control logic | 30 of 30, 20 of 20 | signoff mutants at fc932a2 |
 | coverage | 90% of lines and branches | 100% of lines, 99.4% of branches | signoff coverage at fc932a2 |
-| setup and hold after routing, every mode and corner | at least 0 | open | |
 | static IR drop | at most 3% per rail | open | |
 | base revision signed off | SIGNOFF PASS | open | |
 | ECO revision signed off and equivalent | SIGNOFF PASS | not started | |
@@ -102,22 +104,26 @@ Closed:
 - clk_core tree built by the flow: pin buffer, trunk up the centre corridor,
   spine, branches, regions, then group buffers or clock-gate copies and leaf
   buffers, the same stage count for every register; ECO leaves one stage
-  higher. Within the 3.0 ns limit after the tree (run 09b, estimated wires).
+  higher. Within the 3.0 ns limit after the tree (run 09b: 2.880 ns with
+  estimated wires, 2.001 ns with the flow's extraction after routing).
 - Detailed routing converges: 0 router violations after 20 passes in 32
   minutes (run 09a).
 - `make handoff` builds the hand-off views (tried on a clock-tree database;
   the full target waits for the first final database).
 
 Open:
-- Run 09b (commit 30d1081) is the first run that can reach the GDS; its
-  antenna repair, final database and GDS, and the whole sign-off run with
-  its pending list, IR drop, DRC and LVS, are the next steps of the first
-  full pass.
-- Timing after routing: global route reads -7.07 ns at ss on the AHB-Lite
-  read data and -1.38 ns on the FIR products, with slews up to 8.7 ns on
-  input port nets and shadow-bank nets. The repair on the global routes was
-  dropped (run 08), so these go to a repair stage on the routed database,
-  which is not written yet.
+- The whole sign-off run on the base GDS, its pending list and the project
+  scripts on the final database: run 09b reached the GDS at 17:43 of this
+  session, too late for a whole run (`runs/09-first-detailed-route.rst`).
+- Antennas: 754 nets and 885 pins over the ratio after routing. The diode
+  repair cannot place the diodes of the idle SRAM port-1 tie nets, whose
+  pins lie on the outer edges of SRAMs flush with the core's edge; the
+  antenna stage inserts jumpers only, which changed nothing.
+- Timing after routing (flow's extraction, one corner): -6.31 ns at ss on
+  the AHB-Lite read data (a read multiplexer in the south band far from the
+  pins) and -1.94 ns on the FIR products, with long-net slews up to 8.7 ns at
+  global route. No repair runs after the tree; a repair stage on the routed
+  database is not written yet.
 - FIR_TAPS stays at 5. Taking the tap count whose cell count comes nearest
   34,000 would pick 4; that removes a tap and an SRAM to approach an
   estimate, whose basis (area-mapped multipliers, 26,980 cells) misses placed
