@@ -193,7 +193,9 @@ proc drive_clusters {clusters master prefix {point {}}} {
         lassign [legal_point $x $y] x y
         set buffer [odb::dbInst_create $block $master_object $name]
         place_centred $buffer $x $y
-        set net [odb::dbNet_create $block $name]
+        # a net may not share its driver's name: the Verilog netlist would
+        # declare the name twice
+        set net [odb::dbNet_create $block ${name}_clock]
         $net setSigType CLOCK
         [signal_iterm $buffer output] connect $net
         move_pins $cluster $net
