@@ -107,3 +107,48 @@ The worst setup paths after routing are the AHB-Lite read data outputs
 ``ahb_hrdata``) and the FIR products (-1.94 ns). The flow's extraction uses
 the platform's single rule set, so these figures are estimates until
 sign-off's extraction at each corner has judged them.
+
+Sign-off on run 09b
+-------------------
+
+There was no time left in the session for a whole sign-off run, so the
+layout and timing groups ran alone on the final database (``--only``, 10
+cores, 3 minutes; excerpt in ``09-first-detailed-route/signoff_partial.txt``,
+figures in ``runs/signoff.csv``). Every failing item stands in
+``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Result
+   * - placement, grid, macros, corners, sdc, constrained, exceptions
+     - pass
+   * - routing
+     - pass: no router marker, open or short
+   * - antenna
+     - 754 nets over the ratio
+   * - parasitics
+     - 254 loaded nets without parasitics, the ECO leaf nets among them; the
+       tree's drivers and their nets shared names, which the final netlist
+       declares twice (Icarus refuses it), fixed in commit c8b90f8
+   * - slack
+     - func setup -2.98 ns at ss (ahb_hwrite to the commit request), output
+       setup -7.25 ns (ahb_hrdata); hold -0.05 ns at tt and ff; shift hold
+       -1.64 ns from scan_in[7]
+   * - electrical
+     - 2,035 slew and 206 capacitance violations at ss
+   * - clocks
+     - clk_fabric port-register skew 0.85 ns at ss (at most 0.6), clock slew
+       265 ps at tt on the clk_fabric tree from the stock builder
+
+Not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl,
+structure, crossings, frozen, power, ir, drc, lvs, rebuilt, levels, goals,
+faults; record had nothing to compare.
+
+The project's scripts on the final database: pin edges pass; SRAM read nets
+fail, five dout nets routing 293 to 935 um to their capture registers
+(limit 100 um); the scan flush fails, Icarus refusing the doubly declared
+names; the clock and ECO-leaf scripts fail because their own extraction
+leaves 439 drivers unannotated, and sign-off's parasitics carry the same
+name clash. None of these stands as a pass.

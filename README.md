@@ -44,7 +44,9 @@ worktree with 8 threads.
 | SRAM dout nets | no buffer, capture within 100 um | no buffer, 24.8 um worst (at the clock tree) | scripts/sram_nets.py, run 05 |
 | mutants | 85% of 30, 70% of 20 in control logic | 30 of 30, 20 of 20 | signoff mutants at fc932a2 |
 | coverage | 90% of lines and branches | 100% of lines, 99.4% of branches | signoff coverage at fc932a2 |
-| static IR drop | at most 3% per rail | open | |
+| static IR drop | at most 3% per rail | not run yet | |
+| pin edges, base | every port on its edge | pass | scripts/pin_edges.py, run 09b |
+| SRAM dout nets after routing | capture within 100 um | five nets at 293 to 935 um (missed) | scripts/sram_nets.py, run 09b |
 | base revision signed off | SIGNOFF PASS | open | |
 | ECO revision signed off and equivalent | SIGNOFF PASS | not started | |
 
@@ -112,9 +114,13 @@ Closed:
   the full target waits for the first final database).
 
 Open:
-- The whole sign-off run on the base GDS, its pending list and the project
-  scripts on the final database: run 09b reached the GDS at 17:43 of this
-  session, too late for a whole run (`runs/09-first-detailed-route.rst`).
+- The whole sign-off run on the base GDS: run 09b reached the GDS too late
+  in the session. Its layout and timing groups ran alone (routing, placement,
+  grid, macros, corners, sdc, constrained and exceptions pass; antenna,
+  parasitics, slack, electrical and clocks fail), and every failing item,
+  with the project's scripts that failed on it (SRAM read nets, scan flush,
+  clock and ECO-leaf reports), stands in `signoff/pending`. Function, logic,
+  power, IR, DRC and LVS were not run on it.
 - Antennas: 754 nets and 885 pins over the ratio after routing. The diode
   repair cannot place the diodes of the idle SRAM port-1 tie nets, whose
   pins lie on the outer edges of SRAMs flush with the core's edge; the
