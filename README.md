@@ -20,8 +20,9 @@ south band, filler in grey; pins in red.*
 
 Figures at ss name their run; runs are listed in `runs/runs.csv`. Run 08 is
 the flow at commit b33824c (RTL before the freeze); runs 09a (commit 8aed3ca)
-and 09b (commit 30d1081) are the frozen RTL. Each was built in a clean
-worktree with 8 threads.
+and 09b (commit 30d1081 through the route stage; the antenna stage, final
+stage and GDS of commit c610853 run by hand with the Makefile's commands) are
+the frozen RTL. Each was built in a clean worktree with 8 threads.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -36,6 +37,7 @@ worktree with 8 threads.
 | setup at global route | at least 0 | -7.068 ns at ss (AHB-Lite read data), hold -0.042 ns at ff | run 09a |
 | router violations | none | 0 after 18 passes, and 0 after the antenna stage | run 09b |
 | setup and hold after routing, func, flow's extraction | at least 0 | setup -6.310 ns at ss (AHB-Lite read data; FIR products -1.94 ns), hold -0.043 ns at ff (estimate: one corner of rules) | run 09b |
+| setup and hold, sign-off's extraction and corners | at least 0 | func setup -2.98 ns, output setup -7.25 ns (ahb_hrdata) at ss; hold -0.05 ns at tt and ff; shift hold -1.64 ns | signoff slack on run 09b (partial run) |
 | antenna rule | no violation | 754 nets, 885 pins (missed; no diode repair yet) | run 09b |
 | clk_core insertion at ss, routed, flow's extraction | at most 3.0 ns | 1.589 / 1.879 / 2.001 ns (estimate) | run 09b |
 | clk_core insertion delay at ss | at most 3.0 ns | 2.289 / 2.662 / 2.880 ns min / mean / max after the tree (2.765 ns at every register and clk0 pin), estimated wires | run 09b |
