@@ -103,8 +103,8 @@ Closed:
 - Four-state reset check in Icarus: no unknown output in either reset order.
 - Flow through placement at full size with `signoff --early` passing
   constrained, exceptions, sdc and taps; CI (`.ci/run`) passed from a clean
-  clone with an empty HOME at commit 30d1081 in 14 min 50 s (and at 1a782e1;
-  later commits change documents and run records only).
+  clone with an empty HOME at commit 80fe0cd in 13 min 37 s (and at 30d1081
+  and 1a782e1; later commits change documents only).
 - clk_core tree built by the flow: pin buffer, trunk up the centre corridor,
   spine, branches, regions, then group buffers or clock-gate copies and leaf
   buffers, the same stage count for every register; ECO leaves one stage
