@@ -39,7 +39,7 @@ define layout_picture
 	PICTURE_JSON=$(BUILD)/$(1)_picture.json PICTURE_PNG=$(REPORTS)/$(1).png $(KLAYOUT_PYTHON) scripts/layout_picture.py
 endef
 
-.PHONY: synth floorplan place cts global_route route repair antenna closure final gds signoff early views FORCE
+.PHONY: synth floorplan place cts global_route route repair antenna closure final gds signoff signoff-base early views FORCE
 synth: $(BUILD)/synth.v
 floorplan: $(REPORTS)/floorplan_checks.txt
 place: $(REPORTS)/placed_checks.txt
@@ -179,9 +179,15 @@ $(STAMPS)/closure.hash: $(BUILD)/routed.odb FORCE
 		flow/lib/extract.tcl flow/lib/repair.tcl flow/lib/report.tcl flow/lib/regions.tcl flow/lib/diodes.tcl \
 		flow/$(DESIGN)/route.tcl flow/$(DESIGN)/clock.tcl flow/$(DESIGN)/repair.tcl constraints/$(DESIGN)_func.sdc
 
+# Up to three rounds, each on the extraction of the one before; a round with
+# nothing left to repair keeps its database (flow/lib/repair.tcl).
 $(BUILD)/closed.odb: $(STAMPS)/closure.hash
 	EXTRACT_STAGE=routed $(call openroad_stage,extract_closure,flow/lib/extract.tcl)
-	REPAIR_FROM=routed REPAIR_TO=closed $(call openroad_stage,closure,flow/lib/repair.tcl)
+	REPAIR_FROM=routed REPAIR_TO=closed1 $(call openroad_stage,closure,flow/lib/repair.tcl)
+	EXTRACT_STAGE=closed1 $(call openroad_stage,extract_closure2,flow/lib/extract.tcl)
+	REPAIR_FROM=closed1 REPAIR_TO=closed2 REPAIR_ROUND=2 $(call openroad_stage,closure2,flow/lib/repair.tcl)
+	EXTRACT_STAGE=closed2 $(call openroad_stage,extract_closure3,flow/lib/extract.tcl)
+	REPAIR_FROM=closed2 REPAIR_TO=closed REPAIR_ROUND=3 $(call openroad_stage,closure3,flow/lib/repair.tcl)
 
 # final database, netlist and DEF; timing on extracted parasitics
 $(STAMPS)/final.hash: $(BUILD)/closed.odb FORCE
@@ -211,14 +217,23 @@ $(BUILD)/final.gds: $(STAMPS)/gds.hash
 		|| (tail -n 30 $(LOGS)/gds.log; exit 1)
 	mv $(BUILD)/final.partial.gds $@
 
-# the whole sign-off run on the final layout
+# Both revisions: the base to GDS with its whole sign-off run and project
+# checks, then the ECO on the base's final database with its own. The ECO
+# runs whatever the base's verdict, and the target fails if either fails.
+signoff:
+	$(MAKE) signoff-base; base=$$?; \
+		$(MAKE) eco-signoff; eco=$$?; \
+		echo "make signoff: base exit $$base, ECO exit $$eco"; \
+		test $$base -eq 0 && test $$eco -eq 0
+
+# the whole sign-off run on the base's final layout
 SIGNOFF_OUT ?= build/signoff-full
 # --record for a run whose figures go into runs/signoff.csv, --release for the release bars
 SIGNOFF_ARGS ?=
 # The whole run first, then every project script on the same layout with
 # sign-off's parasitics; the target fails if the verdict is not SIGNOFF PASS
 # or if any project script fails, after all of them have run.
-signoff: $(BUILD)/final.gds
+signoff-base: $(BUILD)/final.gds
 	mkdir -p $(LOGS)
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) > $(LOGS)/signoff.log 2>&1; \
 		cat $(LOGS)/signoff.log; \
@@ -277,11 +292,16 @@ pin-edges: $(BUILD)/final.odb
 scan-flush: $(BUILD)/final.odb
 	$(PYTHON) scripts/scan_flush.py --netlist $(BUILD)/final.v --chains $(REPORTS)/scan_chains.txt --out $(BUILD)/scan_flush
 
-# hand-off views of one revision, from its final database, GDS and netlist
+# hand-off views of both revisions, each from its final database, GDS and netlist
 # Every OpenROAD session writes one view; each Liberty view has one corner
 # loaded, so that the fast view carries the fast clock-to-output. The ECO
 # revision sets REVISION, HANDOFF_SOURCE and the two SDCs.
-.PHONY: handoff
+.PHONY: handoff handoff-revision
+handoff:
+	$(MAKE) handoff-revision
+	$(MAKE) handoff-revision REVISION=eco HANDOFF_SOURCE=$(ECO_BUILD) \
+		HANDOFF_FUNC_SDC=constraints/$(DESIGN)_eco_func.sdc HANDOFF_SHIFT_SDC=constraints/$(DESIGN)_eco_shift.sdc
+
 REVISION ?= base
 HANDOFF_SOURCE ?= $(BUILD)
 HANDOFF_ROOT ?= build/handoff
@@ -305,7 +325,7 @@ define handoff_session
 	mv $(3).partial $(3)
 endef
 
-handoff: $(HANDOFF)/manifest.sha256
+handoff-revision: $(HANDOFF)/manifest.sha256
 
 $(HANDOFF)/manifest.sha256: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
 	cd $(HANDOFF) && sha256sum $(HANDOFF_FILES) > manifest.sha256

@@ -35,7 +35,7 @@ $(ECO_BLOCK)/setup.tcl: make/eco.mk
 	echo "source flow/$(DESIGN)/eco.tcl" >> $@
 
 # pins, registers and gating moved, nets repaired and routed again, filler
-$(ECO_STAMPS)/eco.hash: $(ECO_BLOCK)/setup.tcl FORCE
+$(ECO_STAMPS)/eco.hash: $(ECO_BLOCK)/setup.tcl $(ECO_BASE)/final.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(ECO_BASE)/final.odb $(ECO_BASE)/final.spef $(ECO_SRAM_VIEWS) $(ECO_TCL) \
 		flow/lib/eco.tcl flow/lib/report.tcl flow/lib/scan.tcl flow/lib/regions.tcl flow/lib/diodes.tcl \
 		flow/$(DESIGN)/eco_pin_order.txt $(ECO_FUNC_SDC)

@@ -13,3 +13,9 @@ set routed_setup_margin_ns 0.05
 # does not count antenna diode pins as loads, which sign-off does, and the
 # diode at a wire's far end read 1.047 ns where the gates met 1.0 (run 17)
 set routed_slew_margin 25
+
+# A later closing round keeps the database as it is when the extracted
+# routes read at least these slacks (sign-off read 3 ps less than the flow
+# on the same wires in run 18), with no electrical or antenna violation.
+set closing_setup_floor_ns 0.01
+set closing_hold_floor_ns 0.02

@@ -14,6 +14,9 @@ set route_setup_margin_ns 0.2
 # cells within this reach of a diode may shift to make room for it
 set diode_reach 20.0
 
+# buffer beside an SRAM input pin that stays over the antenna ratio
+set block_pin_buffer sky130_fd_sc_hd__buf_4
+
 # antenna diode and filler cells
 set antenna_diode sky130_fd_sc_hd__diode_2
 set filler_masters {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

@@ -61,7 +61,9 @@ for {set round 1} {$round <= 2} {incr round} {
     if {$violations == 0 && ($round > 1 || [llength $shorts] == 0)} {
         break
     }
-    set reroute [concat [insert_diodes_at_violations antenna $report $::diode_reach] $shorts]
+    lassign [buffer_pins_at_violations antenna $report $::diode_reach 0] buffered buffer_nets
+    set reroute [concat $buffer_nets \
+        [insert_diodes_at_violations antenna $report $::diode_reach $buffered] $shorts]
     set shorts {}
     connect_supplies
     check_or_keep antenna {

@@ -79,6 +79,80 @@ proc violating_gate_pins {stage report} {
     return $found
 }
 
+# Cells within the reach of any spot stay free, in bins of the reach; every
+# other placed cell, but those named in skip, is locked. Returns the locked
+# cells and a dict of each free cell's place before legalisation.
+proc lock_cells_away_from {spots reach skip} {
+    set block [ord::get_db_block]
+    set bin [dbu $reach]
+    set near [dict create]
+    foreach spot $spots {
+        lassign $spot x y
+        for {set dx -1} {$dx <= 1} {incr dx} {
+            for {set dy -1} {$dy <= 1} {incr dy} {
+                dict set near "[expr {$x / $bin + $dx}],[expr {$y / $bin + $dy}]" 1
+            }
+        }
+    }
+    set locked {}
+    set free [dict create]
+    foreach inst [$block getInsts] {
+        if {[dict exists $skip [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        if {[dict exists $near "[expr {$x / $bin}],[expr {$y / $bin}]"]} {
+            dict set free $inst [list $x $y [$inst getOrient]]
+        } else {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    return [list $locked $free]
+}
+
+# The locked cells placed again; returns the nets of the free cells that
+# moved, and prints their count.
+proc unlock_and_moved_nets {stage locked free} {
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    set nets {}
+    set moved 0
+    dict for {inst place} $free {
+        if {[list {*}[$inst getLocation] [$inst getOrient]] eq $place} {
+            continue
+        }
+        incr moved
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                lappend nets $net
+            }
+        }
+    }
+    puts "$stage: $moved cells moved to make room"
+    return $nets
+}
+
+# the net and pin of a {net pin} pair of violating_gate_pins
+proc violating_net_and_pin {stage entry} {
+    set block [ord::get_db_block]
+    lassign $entry net_name pin_name
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $net_name]]
+    }
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL"} {
+        set iterm [$block findITerm [string map {\\ {}} $pin_name]]
+    }
+    if {$net eq "NULL" || $iterm eq "NULL"} {
+        fail "$stage: net $net_name or pin $pin_name of the antenna report is not in the database"
+    }
+    return [list $net $iterm]
+}
+
 # One diode beside each gate pin over the ratio on the routed wires, in
 # place of repair_antennas, which crashed on the routed database (signal 11
 # in grt::RepairAntennas::setDiodeLoc, run 14). Cells more than the reach
@@ -86,8 +160,9 @@ proc violating_gate_pins {stage report} {
 # within it may shift to make room, since with them locked the legaliser
 # could not place 96 diodes by the packed AHB-Lite hold cells and in the kick
 # band (run 14). Diodes that it still cannot place are removed and named.
+# Pins named in skip (a dict) get no diode.
 # Returns the nets that gained a diode and the nets of every cell that moved.
-proc insert_diodes_at_violations {stage report reach} {
+proc insert_diodes_at_violations {stage report reach {skip {}}} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $::antenna_diode]
     if {$master eq "NULL"} {
@@ -98,17 +173,9 @@ proc insert_diodes_at_violations {stage report reach} {
     set spots {}
     set index 0
     foreach entry $pins {
-        lassign $entry net_name pin_name
-        set net [$block findNet $net_name]
-        if {$net eq "NULL"} {
-            set net [$block findNet [string map {\\ {}} $net_name]]
-        }
-        set iterm [$block findITerm $pin_name]
-        if {$iterm eq "NULL"} {
-            set iterm [$block findITerm [string map {\\ {}} $pin_name]]
-        }
-        if {$net eq "NULL" || $iterm eq "NULL"} {
-            fail "$stage: net $net_name or pin $pin_name of the antenna report is not in the database"
+        lassign [violating_net_and_pin $stage $entry] net iterm
+        if {[dict exists $skip [$iterm getName]]} {
+            continue
         }
         while {[$block findInst "${stage}_diode_$index"] ne "NULL"} {
             incr index
@@ -122,38 +189,18 @@ proc insert_diodes_at_violations {stage report reach} {
         lappend spots [list $x $y]
     }
     puts "$stage: [llength $created] diodes at [llength $pins] gate pins over the ratio"
-
-    # cells near a diode stay free, in bins of the reach; the rest are locked
-    set bin [dbu $reach]
-    set near [dict create]
-    foreach spot $spots {
-        lassign $spot x y
-        for {set dx -1} {$dx <= 1} {incr dx} {
-            for {set dy -1} {$dy <= 1} {incr dy} {
-                dict set near "[expr {$x / $bin + $dx}],[expr {$y / $bin + $dy}]" 1
-            }
-        }
+    if {[llength $created] == 0} {
+        return {}
     }
+
+    # cells near a diode stay free; the rest are locked
     set diode_names [dict create]
     set created_names [dict create]
     foreach diode $created {
         dict set diode_names [$diode getName] 1
         dict set created_names $diode [$diode getName]
     }
-    set locked {}
-    set free [dict create]
-    foreach inst [$block getInsts] {
-        if {[dict exists $diode_names [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} {
-            continue
-        }
-        lassign [$inst getLocation] x y
-        if {[dict exists $near "[expr {$x / $bin}],[expr {$y / $bin}]"]} {
-            dict set free $inst [list $x $y [$inst getOrient]]
-        } else {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
+    lassign [lock_cells_away_from $spots $reach $diode_names] locked free
     puts "$stage: [dict size $free] cells within [format %.0f $reach] um of a diode left free"
     set strips [add_sram_top_strips]
     set removed {}
@@ -175,28 +222,103 @@ proc insert_diodes_at_violations {stage report reach} {
         }
     }
     remove_sram_top_strips $strips
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
 
     # the diodes' nets, and the nets of every cell that moved
     set nets {}
     foreach diode $created {
         lappend nets [[$diode findITerm DIODE] getNet]
     }
-    set moved 0
-    dict for {inst place} $free {
-        if {[list {*}[$inst getLocation] [$inst getOrient]] eq $place} {
-            continue
-        }
-        incr moved
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                lappend nets $net
-            }
+    set nets [concat $nets [unlock_and_moved_nets $stage $locked $free]]
+    return [lsort -unique $nets]
+}
+
+# whether a block's output (an SRAM's dout) drives a net
+proc net_driven_by_block {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+            return 1
         }
     }
-    puts "$stage: $moved cells moved to make room"
-    return [lsort -unique $nets]
+    return 0
+}
+
+# whether a net already carries an antenna diode
+proc net_has_diode {net} {
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq $::antenna_diode} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# A buffer beside each gate pin that is over the ratio though its net
+# already carries a diode: block pins (SRAM inputs) always, other gate pins
+# when all_gates is set, for a last round. An SRAM input carries the run-time
+# LEF's 0.06 um2 of gate area, so a long wire that lands on one on met4
+# stays over the ratio however many diodes it gets: NOTCH's addr0[4] kept
+# 9,466 against 6,095 with 17 diodes on 354 um of met4 (run 18). A diode
+# that the router joins by a higher layer does not count on the layer below,
+# which left a reset pin of the ECO at 520 against 400 on met1 after three
+# rounds. The buffer takes the long wire on its own input, and leaves
+# microns of wire on the pin. Clock nets and the SRAM read nets (DR-9) get
+# no buffer.
+# Returns a dict of the buffered pins' names and the nets to route again.
+proc buffer_pins_at_violations {stage report reach all_gates} {
+    set block [ord::get_db_block]
+    set pins [dict create]
+    set nets {}
+    set spots {}
+    set buffers {}
+    set index 0
+    foreach entry [violating_gate_pins $stage $report] {
+        lassign [violating_net_and_pin $stage $entry] net iterm
+        set inst [$iterm getInst]
+        if {!([[$inst getMaster] isBlock] || $all_gates) || [dict exists $pins [$iterm getName]]
+                || ![net_has_diode $net] || [$net getSigType] eq "CLOCK" || [net_driven_by_block $net]} {
+            continue
+        }
+        while {[$block findInst "${stage}_pin_buffer_$index"] ne "NULL"} {
+            incr index
+        }
+        # the buffer takes the pin off its net and drives it from a net of its own
+        lassign [$iterm getAvgXY] found x y
+        set master [[ord::get_db] findMaster $::block_pin_buffer]
+        if {$master eq "NULL"} {
+            fail "$stage: no master $::block_pin_buffer"
+        }
+        set buffer [odb::dbInst_create $block $master ${stage}_pin_buffer_$index]
+        set pin_net [odb::dbNet_create $block ${stage}_pin_net_$index]
+        if {$buffer eq "NULL" || $pin_net eq "NULL"} {
+            fail "$stage: cannot create ${stage}_pin_buffer_$index or its net"
+        }
+        $iterm disconnect
+        $iterm connect $pin_net
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $pin_net
+        $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+        $buffer setPlacementStatus PLACED
+        puts "$stage: [$iterm getName] on [$net getName]: buffer [$buffer getName] beside the pin"
+        dict set pins [$iterm getName] 1
+        lappend buffers $buffer
+        lappend spots [list $x $y]
+        lappend nets $net $pin_net
+    }
+    if {[llength $buffers] == 0} {
+        return [list $pins {}]
+    }
+
+    # the buffers legalised next to their pins, with the cells near them free
+    set buffer_names [dict create]
+    foreach buffer $buffers {
+        dict set buffer_names [$buffer getName] 1
+    }
+    lassign [lock_cells_away_from $spots $reach $buffer_names] locked free
+    set strips [add_sram_top_strips]
+    check_or_keep $stage {
+        detailed_placement -max_displacement {200 40}
+    }
+    remove_sram_top_strips $strips
+    set nets [concat $nets [unlock_and_moved_nets $stage $locked $free]]
+    return [list $pins [lsort -unique $nets]]
 }

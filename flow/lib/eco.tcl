@@ -986,7 +986,8 @@ for {set round 1} {1} {incr round} {
         break
     }
     global_route -start_incremental
-    foreach net [insert_diodes_at_violations eco $own_report $::diode_reach] {
+    lassign [buffer_pins_at_violations eco $own_report $::diode_reach [expr {$round >= 2}]] buffered buffer_nets
+    foreach net [concat $buffer_nets [insert_diodes_at_violations eco $own_report $::diode_reach $buffered]] {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire

@@ -29,6 +29,21 @@ set_routing_layers -signal $::signal_layers -clock $::clock_layers
 set_placement_padding -masters $::tie_master -left 1 -right 1
 set block [ord::get_db_block]
 
+# The closing round runs up to three times (REPAIR_ROUND 1 to 3), each on the
+# extraction of the round before: in run 18 the first round's repair read
+# +0.055 ns of setup at ss on estimates for the nets it touched, and its
+# reroute and diode rounds then left ahb_hrdata[7] at -0.008 ns extracted.
+# A later round repairs only where the round before left something.
+if {[info exists ::env(REPAIR_ROUND)]} {
+    set closing_round $::env(REPAIR_ROUND)
+} else {
+    set closing_round 1
+}
+set antennas_left 0
+if {$closing_round > 1} {
+    set antennas_left [check_antennas -report_file $::report_dir/${prefix}_antennas_before.txt]
+}
+
 # filler out before the parasitics are read (EST-0104 otherwise, run 17)
 set fillers 0
 foreach inst [$block getInsts] {
@@ -97,6 +112,30 @@ unset_case_analysis $test_ports
 foreach {clock chains} $::scan_chains {
     foreach chain $chains {
         set_input_delay -clock $clock -min 0.0 [get_ports "scan_in\[$chain\]"]
+    }
+}
+
+# a later closing round with nothing to repair keeps the database as it was
+if {$closing_round > 1} {
+    set setup [worst_slack_at ss max]
+    set hold [worst_slack_at ff min]
+    # slew and capacitance only: the fanout count crashed OpenSTA here
+    # (signal 11 in sta::CheckFanouts::check), and no Liberty or SDC limit
+    # on fanout applies to this block
+    set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    puts "closing round $closing_round: setup [format %.3f $setup] ns at ss, hold [format %.3f $hold] ns at ff,\
+ $electrical electrical violations, $antennas_left nets over the antenna ratio"
+    if {$setup >= $::closing_setup_floor_ns && $hold >= $::closing_hold_floor_ns
+            && $electrical == 0 && $antennas_left == 0} {
+        puts "closing round $closing_round: nothing left to repair; filler back and the database kept"
+        filler_placement $::filler_masters
+        connect_supplies
+        check_or_keep $to_stage {
+            check_placement -verbose
+        }
+        save_stage $to_stage
+        log_step "done"
+        exit
     }
 }
 
@@ -289,7 +328,10 @@ if {$fillers > 0} {
         if {$violations == 0} {
             break
         }
-        set reroute [insert_diodes_at_violations $to_stage $report $::diode_reach]
+        set all_gates [expr {$round >= 2}]
+        lassign [buffer_pins_at_violations $to_stage $report $::diode_reach $all_gates] buffered buffer_nets
+        set reroute [concat $buffer_nets \
+            [insert_diodes_at_violations $to_stage $report $::diode_reach $buffered]]
         foreach net $reroute {
             set wire [$net getWire]
             if {$wire ne "NULL"} {
