@@ -74,9 +74,11 @@ $(ECO_BUILD)/final.gds: $(ECO_STAMPS)/gds.hash
 # the same layout with sign-off's parasitics; as for the base, the target
 # fails unless the verdict is SIGNOFF PASS and every check passes.
 SIGNOFF_ECO_OUT ?= build/signoff-eco
+# --record and --release for the ECO's run, apart from the base's
+ECO_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 eco-signoff: $(ECO_BUILD)/final.gds
 	mkdir -p $(ECO_LOGS)
-	signoff run signoff/$(DESIGN)_eco.toml -D base=$(ECO_BASE) -D eco=$(ECO_BUILD) --out $(SIGNOFF_ECO_OUT) $(SIGNOFF_ARGS) \
+	signoff run signoff/$(DESIGN)_eco.toml -D base=$(ECO_BASE) -D eco=$(ECO_BUILD) --out $(SIGNOFF_ECO_OUT) $(ECO_SIGNOFF_ARGS) \
 		> $(ECO_LOGS)/signoff.log 2>&1; \
 		cat $(ECO_LOGS)/signoff.log; \
 		verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(ECO_LOGS)/signoff.log | tail -n 1); \

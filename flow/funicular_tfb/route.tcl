@@ -14,8 +14,12 @@ set route_setup_margin_ns 0.2
 # cells within this reach of a diode may shift to make room for it
 set diode_reach 20.0
 
-# buffer beside an SRAM input pin that stays over the antenna ratio
+# buffers beside a pin that stays over the antenna ratio with a diode
+# buf_4's input (0.2475 um2) is four times an SRAM input's 0.06 um2, but no
+# larger than a scan flop's RESET_B (0.252 um2), which an ECO reset net left
+# at 436 against 400 on met1 (run 20); buf_8's input is 0.7425 um2.
 set block_pin_buffer sky130_fd_sc_hd__buf_4
+set gate_pin_buffer sky130_fd_sc_hd__buf_8
 
 # antenna diode and filler cells
 set antenna_diode sky130_fd_sc_hd__diode_2

@@ -261,8 +261,8 @@ proc net_has_diode {net} {
 # that the router joins by a higher layer does not count on the layer below,
 # which left a reset pin of the ECO at 520 against 400 on met1 after three
 # rounds. The buffer takes the long wire on its own input, and leaves
-# microns of wire on the pin. Clock nets and the SRAM read nets (DR-9) get
-# no buffer.
+# microns of wire on the pin, so its input gate must be well larger than
+# the pin's. Clock nets and the SRAM read nets (DR-9) get no buffer.
 # Returns a dict of the buffered pins' names and the nets to route again.
 proc buffer_pins_at_violations {stage report reach all_gates} {
     set block [ord::get_db_block]
@@ -283,9 +283,14 @@ proc buffer_pins_at_violations {stage report reach all_gates} {
         }
         # the buffer takes the pin off its net and drives it from a net of its own
         lassign [$iterm getAvgXY] found x y
-        set master [[ord::get_db] findMaster $::block_pin_buffer]
+        if {[[$inst getMaster] isBlock]} {
+            set master_name $::block_pin_buffer
+        } else {
+            set master_name $::gate_pin_buffer
+        }
+        set master [[ord::get_db] findMaster $master_name]
         if {$master eq "NULL"} {
-            fail "$stage: no master $::block_pin_buffer"
+            fail "$stage: no master $master_name"
         }
         set buffer [odb::dbInst_create $block $master ${stage}_pin_buffer_$index]
         set pin_net [odb::dbNet_create $block ${stage}_pin_net_$index]
