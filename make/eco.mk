@@ -15,7 +15,8 @@ ECO_FUNC_SDC := constraints/$(DESIGN)_eco_func.sdc
 ECO_BLOCK := $(ECO_BUILD)/block
 ECO_BLOCK_FILES := setup.tcl clock.tcl route.tcl repair.tcl
 ECO_ENV := BUILD_DIR=$(ECO_BUILD) BLOCK_DIR=$(ECO_BLOCK) VIEWS_DIR=$(ECO_VIEWS) ECO_BASE=$(ECO_BASE)
-ECO_TCL := flow/lib/common.tcl $(addprefix flow/$(DESIGN)/,$(ECO_BLOCK_FILES)) flow/$(DESIGN)/eco.tcl
+ECO_TCL := flow/lib/common.tcl $(addprefix flow/$(DESIGN)/,$(ECO_BLOCK_FILES)) flow/$(DESIGN)/eco.tcl \
+	flow/$(DESIGN)/eco_repair.tcl
 
 define eco_stage
 	$(ECO_ENV) $(OPENROAD) $(2) > $(ECO_LOGS)/$(1).log 2>&1 \
@@ -33,15 +34,23 @@ $(ECO_BLOCK)/setup.tcl: make/eco.mk
 		echo "source flow/$(DESIGN)/$$file" >> $(ECO_BLOCK)/$$file; \
 	done
 	echo "source flow/$(DESIGN)/eco.tcl" >> $@
+	echo "source flow/$(DESIGN)/eco_repair.tcl" >> $(ECO_BLOCK)/repair.tcl
 
 # pins, registers and gating moved, nets repaired and routed again, filler
 $(ECO_STAMPS)/eco.hash: $(ECO_BLOCK)/setup.tcl $(ECO_BASE)/final.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(ECO_BASE)/final.odb $(ECO_BASE)/final.spef $(ECO_SRAM_VIEWS) $(ECO_TCL) \
 		flow/lib/eco.tcl flow/lib/report.tcl flow/lib/scan.tcl flow/lib/regions.tcl flow/lib/diodes.tcl \
-		flow/$(DESIGN)/eco_pin_order.txt $(ECO_FUNC_SDC)
+		flow/lib/extract.tcl flow/lib/repair.tcl flow/$(DESIGN)/eco_pin_order.txt $(ECO_FUNC_SDC)
 
+# The ECO, then up to two of the base's later closing rounds on its
+# extraction: its reroutes and diode rounds moved ahb_hrdata[0] from +0.022
+# to -0.018 ns at ss, and left one reset pin over the antenna ratio (run 20).
 $(ECO_BUILD)/closed.odb: $(ECO_STAMPS)/eco.hash
 	$(call eco_stage,eco,flow/lib/eco.tcl)
+	EXTRACT_STAGE=eco_routed $(call eco_stage,extract_closure,flow/lib/extract.tcl)
+	REPAIR_FROM=eco_routed REPAIR_TO=closed1 REPAIR_ROUND=2 $(call eco_stage,closure,flow/lib/repair.tcl)
+	EXTRACT_STAGE=closed1 $(call eco_stage,extract_closure2,flow/lib/extract.tcl)
+	REPAIR_FROM=closed1 REPAIR_TO=closed REPAIR_ROUND=3 $(call eco_stage,closure2,flow/lib/repair.tcl)
 
 # final database, netlist and DEF by the base's final stage
 $(ECO_STAMPS)/final.hash: $(ECO_BUILD)/closed.odb FORCE

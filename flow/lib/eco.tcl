@@ -1016,7 +1016,6 @@ if {$disturbed > $::eco_instance_limit} {
     fail "eco: $disturbed cells added, resized or moved, limit $::eco_instance_limit"
 }
 
-# the base's final stage reads the closing repair round's database, whose
-# place the ECO's takes
-save_stage closed
+# the ECO's closing rounds (flow/lib/repair.tcl) start from here
+save_stage eco_routed
 log_step "done"
