@@ -129,11 +129,14 @@ def open_corner(database, corner, sdc, views, spef_directory, extracted_spef):
     tcl(design, "set ::clock_tree_built 1")
     tcl(design, f"read_sdc {sdc}")
 
-    # sign-off's extracted parasitics if present, else an estimate
+    # sign-off's extracted parasitics when a folder is named, and it must
+    # hold them; an estimate only when none is named
     spef = None
     if spef_directory is not None:
         spef = Path(spef_directory) / f"{corner}.spef"
-    if spef is not None and spef.is_file():
+        if not spef.is_file():
+            raise CheckError(f"sign-off's parasitics {spef} not found")
+    if spef is not None:
         tcl(design, f"read_spef {spef}")
         check_annotation(design, block, f"{spef}")
         parasitics = f"extracted, {spef}"

@@ -276,6 +276,15 @@ def test_clock_report_reads_the_spef_of_its_database(tmp_path, views):
     assert f"parasitics ss_100C_1v60: extracted, {spef / 'ss_100C_1v60.spef'}" in result.stdout
 
 
+def test_clock_report_fails_on_a_missing_spef_folder(tmp_path, views):
+    database, sdc = clock_database(tmp_path, views, delay_cells=0)
+    missing = tmp_path / "parasitics"
+    result = run([PYTHON, "scripts/clock_report.py", "--db", str(database), "--sdc", str(sdc), "--views", str(views),
+                  "--spef-dir", str(missing), "--out", str(tmp_path / "clock_report.txt"), "--threads", "1"])
+    assert result.returncode != 0
+    assert f"sign-off's parasitics {missing / 'ss_100C_1v60.spef'} not found" in result.stdout
+
+
 def test_clock_report_fails_on_the_spef_of_another_database(tmp_path, views):
     (tmp_path / "other").mkdir()
     other, other_sdc = eco_database(tmp_path / "other", views)
