@@ -373,3 +373,16 @@ $(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF)/$(DESIGN).%.spef $(HANDOFF_WORK)/timing_m
 
 # the ECO revision: its stages, sign-off run and project checks
 include make/eco.mk
+
+# The release bars on both revisions, each in a run of its own after the
+# recorded one (make signoff SIGNOFF_ARGS=--record), since a release compares
+# its figures with the record; fails unless both give SIGNOFF PASS.
+.PHONY: release
+release: $(BUILD)/final.gds $(ECO_BUILD)/final.gds
+	mkdir -p $(LOGS) $(ECO_LOGS)
+	signoff run signoff/$(DESIGN).toml --release --out build/signoff-release > $(LOGS)/release.log 2>&1; \
+		base=$$?; tail -n 1 $(LOGS)/release.log; \
+		signoff run signoff/$(DESIGN)_eco.toml -D base=$(ECO_BASE) -D eco=$(ECO_BUILD) --release \
+			--out build/signoff-eco-release > $(ECO_LOGS)/release.log 2>&1; \
+		eco=$$?; tail -n 1 $(ECO_LOGS)/release.log; \
+		test $$base -eq 0 && test $$eco -eq 0

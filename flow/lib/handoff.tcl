@@ -14,6 +14,89 @@ proc is_routed {block} {
     return 0
 }
 
+# Unannotated and partially annotated drivers that have a load, from
+# report_parasitic_annotation, and the count of unloaded ones: an unread
+# input port, a tie cell's unused output or an SRAM's idle read port has no
+# parasitics in any extraction (439 drivers in run 21). A line of the report
+# that does not parse stops the session.
+proc unannotated_loaded_drivers {block} {
+    set loaded [dict create]
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set has_load 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                set has_load 1
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT"} {
+                set has_load 1
+            }
+        }
+        if {!$has_load} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                dict set loaded "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" 1
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                dict set loaded [$bterm getName] 1
+            }
+        }
+    }
+
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set report [sta::redirect_string_end]
+    set section ""
+    set counts [dict create]
+    set listed [dict create unannotated {} partial {}]
+    foreach line [split $report "\n"] {
+        if {[string trim $line] eq ""} {
+            continue
+        }
+        if {[regexp {^Found (\d+) unannotated drivers\.$} [string trim $line] match count]} {
+            set section unannotated
+            dict set counts $section $count
+        } elseif {[regexp {^Found (\d+) partially unannotated drivers\.$} [string trim $line] match count]} {
+            set section partial
+            dict set counts $section $count
+        } elseif {$section ne "" && [string match "  *" $line]} {
+            # the unannotated loads of a partially annotated driver
+            continue
+        } elseif {$section ne "" && [string match " *" $line]} {
+            dict lappend listed $section [string trim $line]
+        } else {
+            fail "unparsed line in the parasitic annotation report: $line"
+        }
+    }
+    if {[lsort [dict keys $counts]] ne {partial unannotated}} {
+        fail "unparsed parasitic annotation report: $report"
+    }
+    set result {}
+    foreach section {unannotated partial} {
+        set names [dict get $listed $section]
+        if {[llength $names] != [dict get $counts $section]} {
+            fail "the annotation report counts [dict get $counts $section] $section drivers and lists [llength $names]"
+        }
+        set count 0
+        foreach name $names {
+            if {[dict exists $loaded $name]} {
+                incr count
+            }
+        }
+        lappend result $count
+    }
+    lappend result [expr {[dict get $counts unannotated] - [lindex $result 0]}]
+    return $result
+}
+
 # corner views
 # The SRAM has only a typical view, kept in two renamed copies; tt reads the
 # slow one. Each corner is extracted with the kit's rules for its own wire
@@ -76,17 +159,13 @@ switch $view {
         if {[info exists ::env(HANDOFF_SPEF)]} {
             read_spef $::env(HANDOFF_SPEF)
 
-            # every driver must be annotated, or the SPEF belongs to another database
-            sta::redirect_string_begin
-            report_parasitic_annotation
-            set report [sta::redirect_string_end]
-            if {![regexp {Found (\d+) unannotated drivers} $report match unannotated]
-                || ![regexp {Found (\d+) partially unannotated drivers} $report match partial]} {
-                fail "unparsed parasitic annotation report: $report"
-            }
+            # every driver with a load must be annotated, or the SPEF belongs
+            # to another database
+            lassign [unannotated_loaded_drivers $block] unannotated partial unloaded
             if {$unannotated > 0 || $partial > 0} {
-                fail "$::env(HANDOFF_SPEF) leaves $unannotated drivers unannotated and $partial partially"
+                fail "$::env(HANDOFF_SPEF) leaves $unannotated loaded drivers unannotated and $partial partially"
             }
+            puts "parasitics: every loaded driver annotated ($unloaded drivers without a load have none)"
         } elseif {[is_routed $block]} {
             fail "a routed database needs its SPEF for the $corner timing model"
         } else {
