@@ -1,17 +1,17 @@
 name,figure,value
 funicular_tfb,bench_cycles_per_slot,2
 funicular_tfb,bench_latency_cycles,15
-funicular_tfb,cell_area_um2,358345
+funicular_tfb,cell_area_um2,358391
 funicular_tfb,core_area_um2,6.19016e+06
 funicular_tfb,die_area_um2,6.29802e+06
 funicular_tfb,excepted_endpoints,2256
 funicular_tfb,exceptions,17
-funicular_tfb,hold_slack_ns,0.083515
+funicular_tfb,hold_slack_ns,0.082846
 funicular_tfb,max_delays_ns,12
 funicular_tfb,period_ns,13.333
-funicular_tfb,power_mw,160.004
-funicular_tfb,setup_slack_ns,-0.01102
+funicular_tfb,power_mw,160.014
+funicular_tfb,setup_slack_ns,0.017491
 funicular_tfb,synth_cells,43491
 funicular_tfb,throughput_mslots,37.5009
 funicular_tfb,timed_endpoints,15727
-funicular_tfb,wire_length_um,2.38556e+06
+funicular_tfb,wire_length_um,2.38536e+06
