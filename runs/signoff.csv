@@ -15,3 +15,20 @@ funicular_tfb,synth_cells,43491
 funicular_tfb,throughput_mslots,37.5009
 funicular_tfb,timed_endpoints,15727
 funicular_tfb,wire_length_um,2.38536e+06
+funicular_tfb_eco,bench_cycles_per_slot,2
+funicular_tfb_eco,bench_latency_cycles,15
+funicular_tfb_eco,cell_area_um2,370828
+funicular_tfb_eco,core_area_um2,6.19016e+06
+funicular_tfb_eco,die_area_um2,6.29802e+06
+funicular_tfb_eco,eco_cells_disturbed,1013
+funicular_tfb_eco,excepted_endpoints,2256
+funicular_tfb_eco,exceptions,17
+funicular_tfb_eco,hold_slack_ns,0.083135
+funicular_tfb_eco,max_delays_ns,12
+funicular_tfb_eco,period_ns,13.333
+funicular_tfb_eco,power_mw,162.231
+funicular_tfb_eco,setup_slack_ns,0.08195
+funicular_tfb_eco,synth_cells,43491
+funicular_tfb_eco,throughput_mslots,37.5009
+funicular_tfb_eco,timed_endpoints,15727
+funicular_tfb_eco,wire_length_um,2.60248e+06
