@@ -7,9 +7,8 @@ two instances sit side by side with their own clocks, resets and register
 windows. It is delivered in two revisions with the same die, logic, clock
 tree, SRAM placements and power grid. The base revision is for the first
 stepping, and the ECO revision, with the kicker bus moved to the north edge
-and tighter port budgets, is for the next. Neither revision is signed off
-yet, and the ECO revision has not been built, so its own figures below are
-marked "to be measured".
+and tighter port budgets, is for the next. Both are signed off in release
+1.0 (run 22), and the figures below are that run's.
 
 Revisions
 ---------
@@ -37,8 +36,8 @@ Revisions
      - met5 strap ends on the west and east edges
      - the same
    * - state
-     - open: run 10 gave SIGNOFF FAIL (antenna, slack, clocks, electrical)
-     - not built
+     - signed off, release 1.0 (run 22)
+     - signed off, release 1.0 (run 22)
 
 The ECO revision moves the 70 ports of the kicker bus and the interlock
 return, with their port registers and port buffers, and repairs timing on the
@@ -115,38 +114,38 @@ The block's clock insertion is inside every port budget and inside every arc
 of its Liberty views, so the top does not add it again. The top's own tree
 must deliver each clock to the block's pin with the skew that the top's
 budgets to the pickups and kickers allow. The insertion from the pin to the
-register and SRAM clock pins was measured on run 10 with sign-off's
+register and SRAM clock pins was measured on run 22 with sign-off's
 parasitics, as the latest rising arrival with the SDC's derates.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock, corner
-     - Base revision, run 10 (min / mean / max)
-     - ECO revision
+     - Base revision (min / mean / max)
+     - ECO revision (min / mean / max)
    * - clk_core, ss_100C_1v60
-     - 2.238 / 2.593 / 2.721 ns
-     - to be measured
+     - 1.991 / 2.527 / 2.698 ns
+     - 1.991 / 2.523 / 2.685 ns
    * - clk_core, tt_025C_1v80
-     - 1.305 / 1.488 / 1.587 ns
-     - to be measured
+     - 1.148 / 1.452 / 1.587 ns
+     - 1.148 / 1.450 / 1.579 ns
    * - clk_core, ff_n40C_1v95
-     - 0.900 / 1.016 / 1.091 ns
-     - to be measured
+     - 0.792 / 0.994 / 1.088 ns
+     - 0.792 / 0.992 / 1.083 ns
    * - clk_fabric, ss_100C_1v60
-     - 2.357 / 2.569 / 2.834 ns
-     - to be measured
+     - 1.937 / 2.166 / 2.297 ns
+     - 1.928 / 2.162 / 2.295 ns
    * - clk_fabric, tt_025C_1v80
-     - 1.317 / 1.441 / 1.596 ns
-     - to be measured
+     - 1.080 / 1.223 / 1.300 ns
+     - 1.075 / 1.221 / 1.299 ns
    * - clk_fabric, ff_n40C_1v95
-     - 0.878 / 0.959 / 1.075 ns
-     - to be measured
+     - 0.735 / 0.836 / 0.889 ns
+     - 0.732 / 0.835 / 0.889 ns
 
 The specification's limit on clk_core insertion is 3.0 ns at ss. The ECO
 revision keeps every clock buffer and gate. Its 70 moved port registers join
-the six ECO leaves of the kick stage's last rank, which arrive at 2.24 to
-2.28 ns at ss in run 10.
+the six ECO leaves of the kick stage's last rank, which arrive at 2.053 to
+2.224 ns at ss with them, against a mean of 2.524 ns.
 
 Power
 -----
@@ -170,34 +169,28 @@ rail.
    :header-rows: 1
 
    * - Figure
-     - Base revision, run 10
+     - Base revision
      - ECO revision
    * - power (sign-off's power group)
-     - 161 mW
-     - to be measured
+     - 160.0 mW
+     - 162.2 mW
    * - worst static drop, ``vccd1``
-     - 7.5 mV, 0.42%
-     - to be measured
+     - 9.7 mV, 0.54%
+     - 10.7 mV, 0.59%
    * - worst static drop, ``vssd1``
-     - 11.7 mV, 0.65%
-     - to be measured
+     - 9.3 mV, 0.52%
+     - 15.5 mV, 0.86%
    * - left for the top within 3%
-     - 2.58% on ``vccd1``, 2.35% on ``vssd1``
-     - to be measured
+     - 2.46% on ``vccd1``, 2.48% on ``vssd1``
+     - 2.41% on ``vccd1``, 2.14% on ``vssd1``
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views of one revision under
-``build/handoff/<revision>`` from that revision's final database, GDS and
-netlist, and writes a SHA-256 manifest over them. The base revision is the
-default (``REVISION=base``, from ``build/flow``). The ECO revision's views
-come from ``build/eco`` with its own constraints::
-
-    make handoff
-    make handoff REVISION=eco HANDOFF_SOURCE=build/eco \
-        HANDOFF_FUNC_SDC=constraints/funicular_tfb_eco_func.sdc \
-        HANDOFF_SHIFT_SDC=constraints/funicular_tfb_eco_shift.sdc
+``make handoff`` builds the views of both revisions, under
+``build/handoff/base`` from ``build/flow`` and under ``build/handoff/eco``
+from ``build/eco`` with the ECO's constraints, each from that revision's
+final database, GDS and netlist, with a SHA-256 manifest over them.
 
 .. list-table::
    :header-rows: 1
@@ -239,9 +232,10 @@ come from ``build/eco`` with its own constraints::
      - SHA-256 of every file above
 
 The SRAM has only a typical timing view, so every timing figure through an
-SRAM, in the Liberty views as elsewhere, is an estimate. The hand-off has so
-far been built as a trial on a clock-tree database. No view has yet been
-built from a final database of either revision.
+SRAM, in the Liberty views as elsewhere, is an estimate. The views of
+release 1.0 were built from run 22's final databases. Each Liberty view was
+written with its own corner alone loaded: the kick outputs' clock-to-output
+is about 3.4 ns at ss and 1.25 ns at ff.
 
 Test
 ----

@@ -534,8 +534,9 @@ The standard-cell rows have met1 rails. Vertical met4 straps (1.6 um wide,
 cover the core; met4 straps stop 10 um short of each SRAM, whose own rings
 connect to the met5 straps over it. Both supplies are fed only at the met5
 strap ends on the west and east die edges, the points that the sign-off
-configuration's power sources list. Run 10's static IR drop was 0.42%
-(vccd1) and 0.65% (vssd1) against the 3% limit.
+configuration's power sources list. The static IR drop of release 1.0 (run
+22) is 0.54% (vccd1) and 0.52% (vssd1) in the base revision, 0.59% and 0.86%
+in the ECO revision, against the 3% limit.
 
 Wires across the south SRAM row
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -741,6 +742,11 @@ them diodes), resize 283 and add four clock buffers beside far register clock
 pins, which fails the comparison on both counts. The ECO therefore repairs
 only the nets that it changes, and adds no clock buffer.
 
+The ECO of release 1.0 (run 22) adds 715 instances, resizes 76 and moves 257,
+1,048 in all by the comparison script's count and 1,013 by sign-off's, and
+removes 256. Most of them are the port buffers, the diodes of its antenna
+rounds and the cells that the legaliser moved to make room for them.
+
 Scan chains
 ~~~~~~~~~~~
 
@@ -839,6 +845,11 @@ its buffer stay beside the pin. A further buffer stage would cost about 0.3 ns
 of the margin. Once the registers have joined, the latest ECO leaf may arrive
 at up to about 2.99 ns before the margin is gone, which is close to the
 specification's 3.0 ns insertion limit.
+
+In release 1.0 (run 22) the six ECO leaves carry 22 or 23 registers each and
+arrive at 2.053 to 2.224 ns at ss, and the worst kick output keeps 0.685 ns
+of setup at ss (kick_word1[12], the flow's extraction), close to the margin
+derived above. The interlock inputs keep 1.715 ns.
 
 The interlock input at 65% is captured by a port register on the earliest ECO
 leaf. Its early-derated arrival is about 2.03 ns (2.239 ns x 0.95 / 1.05, run

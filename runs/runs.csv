@@ -25,3 +25,7 @@ run,commit,stage,fir_taps,cells_synth,setup_wns_ns,setup_tns_ns,hold_wns_ns,over
 16-fences-down,e7d0802,GDS and whole sign-off run in the worktree (not recorded),5,43491,-0.102,,0.083,0,0,47.2,every diode placed; antenna 5 nets; 28 slew pins; ahb_hrdata -0.102 ns after the antenna stage's reroutes
 17-closing-round,63aa5e5,GDS and whole sign-off run (recorded),5,43491,,,0.083,0,0,47.2,slack passes 42 of 42; 24 slew pins at diode pins (1.047 ns); antenna 2 nets; every project script passes
 18-slew-margin,17126d3,GDS and whole sign-off run (recorded),5,43491,-0.011,-0.011,0.082,0,0,47.2,electrical passes; ahb_hrdata -0.011 ns on one endpoint; antenna 1 net (SRAM addr0 pin on met4); every project script passes
+19-closing-rounds,85e263a,GDS and whole sign-off run in the worktree (not recorded),5,43491,0.017,0.000,0.083,0,0,47.2,closing rounds on each round's extraction; buffers beside NOTCH addr0[4] and addr0[1]; antenna and slack fail only on their stale pending rows
+20-eco-development,85e263a,ECO on run 18's base (make eco),5,43491,-0.013,,0.081,,,,disturbed 1079 of 2000; ahb_hrdata[0] -0.013 ns from the base; two ECO nets over the antenna ratio on met1 with a diode
+21-pin-buffer-size,dadf3cf,GDS and whole sign-off run in the worktree (not recorded),5,43491,0.017,0.000,0.083,0,0,47.2,buf_8 beside standard-cell pins; the same figures as run 19
+21-eco-closing-rounds,efc24d0,ECO on run 21's base with its closing rounds; whole sign-off run in the worktree (not recorded),5,43491,0.082,0.000,0.083,0,0,,ECO alone: ahb_hrdata[0] -0.018 ns and one reset pin over the ratio; closing rounds: one repair round and a buf_8 beside the pin; every group but record passes; disturbed 1013

@@ -10,53 +10,52 @@ through per-kicker gains, rounding, saturation and a fine delay. Coefficients,
 delays and gains are double-buffered behind a 32-bit AHB-Lite slave and swap
 at the turn marker. The block holds nine SRAMs at the default of five FIR taps.
 
-![final layout](runs/18-slew-margin/final_18.png)
+<img src="runs/22-release-1.0/final_eco.png" alt="ECO revision, final layout" width="640">
 
-*Final layout of run 18 (frozen RTL, commit 17126d3): the SRAM rows with the
-centre corridor, the kick stage in the north-west band, the shadow registers
-(cyan) beside the vector sum, the FIR, ctrl and the kick stage, the AHB-Lite
-front end in the south band under its pins; filler in grey, pins in red. The
-unit fences are taken down after global route, so the picture of the final
-database draws none.*
+*The ECO revision's final layout (run 22): nine SRAMs in two rows with the
+centre corridor, the kick stage (pink) in the north-west band under the moved
+kicker and interlock pins (red, north edge), the pickups on the west edge and
+the AHB-Lite front end (cyan) under its pins on the south edge; filler in
+grey. The base revision is the same layout with that bus on the east edge
+(`runs/22-release-1.0/final_base.png`).*
 
 ## Targets and results
 
-Figures at ss name their run; runs are listed in `runs/runs.csv` and each
-has a record in `runs/`. Run 18 is commit 17126d3 built from run 13c's clock
-tree (commit a0d0114 up to the clock stage; every later stage rebuilt) in a
-clean worktree with 8 threads; its whole sign-off run was made from
-`/work/main` with `make signoff SIGNOFF_ARGS=--record`, and the project's
-scripts ran on it with sign-off's parasitics. Run 17 (commit 63aa5e5) is the
-run before it; where the two differ both are given.
+Release 1.0 (run 22, `runs/22-release-1.0.rst`). Both revisions were built
+from an empty build/ by `make signoff`, at 8 threads: the base from commit
+dadf3cf, the ECO on the base's final database with the ECO stage of commit
+efc24d0, which changes only ECO files. Each revision's whole sign-off run
+was recorded with `--record` from this checkout (the lock compared), and the
+release bars were then run with `make release`. Figures at ss, tt and ff are
+sign-off's unless another source is named.
 
-| Target | Limit | Measured | Source |
+| Target | Limit | Base revision | ECO revision |
 |---|---|---|---|
-| throughput | at least 37.5 M slots/s | 37.5 M slots/s (2 cycles per slot at 13.333 ns) | signoff bench, run 18 |
-| latency, pickup port to kick port | at most 16 cycles | 15 cycles | signoff bench, run 18 |
-| cells (estimate 34,000 at FIR_TAPS = 5) | ceiling 68,000 | 43,491 at FIR_TAPS = 5 (see Status) | signoff size, run 18 |
-| SRAMs | nine at FIR_TAPS = 5 | 9 | every run |
-| die area at RTL freeze | 6.24e6 to 6.36e6 um2 | 6.298e6 um2 (3,066.82 x 2,053.60 um) | signoff goals, run 18 |
-| starting utilization | 46% | 46.02% (47.2% after routing, without filler) | floorplan and final |
-| placed setup WNS at ss, func | at least -0.67 ns | +0.690 ns with the frozen RTL on the new floorplan (ideal clocks) | run 13c placement |
-| setup and hold at global route, func | within about 0.3 ns of 0 | setup +0.141 ns at ss, hold +0.081 ns at ff, after the stage's repair (-1.361 ns before it); shift +3.222 / +0.081 ns | run 14 to 17 global route |
-| global-route overflow | none | 0 (router's total overflow) | runs 13c to 17 |
-| router violations | none | 0 after 9 passes (11 min) | runs 17 and 18 |
-| setup and hold, sign-off's extraction and corners, both modes | at least 0 | run 18: 41 of 42 items, ahb_hrdata[7] output setup -0.011 ns at ss on one endpoint (missed); run 17: 42 of 42 | signoff slack, runs 17 and 18 |
-| flow's final setup against sign-off's | within about 50 ps | -0.008 against -0.011 ns (run 18); -0.099 against -0.102 ns (run 16) | runs 16, 18 |
-| slew and capacitance | Liberty and 1.0 ns | pass (run 17: 24 slew pins at diode pins, worst 1.047 ns) | signoff electrical, run 18 |
-| antenna rule | no violation | 1 net (missed): NOTCH SRAM addr0[4] on met4, 9,466 against 6,095 with two diodes | signoff antenna, run 18 |
-| clk_core insertion delay at ss | at most 3.0 ns | 2.698 ns at most over every register and SRAM clock pin, sign-off's parasitics | scripts/clock_report.py, run 18 |
-| clock slew | at most 150 ps at tt | pass | signoff clocks, runs 17 and 18 |
-| ECO leaves at ss | at most 2.6 ns, not later than the mean, at most 60 fF | pass | scripts/eco_leaves.py, runs 17 and 18 |
-| SRAM dout nets (DR-9) | no buffer, capture within 100 um | pass | scripts/sram_nets.py, runs 17 and 18 |
-| static IR drop | at most 3% per rail | pass | signoff ir, runs 17 and 18 |
-| DRC and LVS | clean | pass (SRAMs as the kit's black boxes) | signoff drc, lvs, runs 17 and 18 |
-| scan chains | every chain shifts | 8 chains pass in Icarus on the final netlist | scripts/scan_flush.py, runs 17 and 18 |
-| pin edges, base | every port on its edge | pass | scripts/pin_edges.py, runs 17 and 18 |
-| mutants | 85% of 30, 70% of 20 in control logic | 30 of 30, 20 of 20 | signoff mutants |
-| coverage | 90% of lines and branches | 100% of lines, 99.4% of branches | signoff coverage |
-| base revision signed off | SIGNOFF PASS | open: run 18 misses one read-data endpoint by 11 ps and one antenna net | signoff, run 18 |
-| ECO revision signed off and equivalent | SIGNOFF PASS | open: `make eco` ran on run 10's base only (26 groups pass, equivalence among them; antenna, slack, clocks, electrical fail as the base did); not yet run on run 18's base | ECO development run |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 groups | SIGNOFF PASS, 30 groups (frozen among them) |
+| throughput | at least 37.5 M slots/s | 37.5 M slots/s (2 cycles per slot at 13.333 ns) | the same logic |
+| latency, pickup port to kick port | at most 16 cycles | 15 cycles | the same logic |
+| cells (estimate 34,000 at FIR_TAPS = 5) | ceiling 68,000 | 43,491 synthesised (see Status) | the same netlist, plus the ECO's buffers |
+| SRAMs | nine at FIR_TAPS = 5 | 9 | 9, unmoved |
+| die area at RTL freeze | 6.24e6 to 6.36e6 um2 | 6.298e6 um2 (3,066.82 x 2,053.60 um) | the same |
+| utilization | 46% at the start | 46.02% at the floorplan, 47.16% final (without taps and filler) | 47.36% final |
+| setup at ss, both modes | at least 0 | +0.0175 ns (ahb_hrdata[0]) | +0.082 ns (ahb_hrdata[3]); kick outputs and interlock inputs at 65% pass |
+| hold at ff, both modes | at least 0 | +0.083 ns | +0.083 ns |
+| port budgets | base: pickups 45%, kick and interlock 55%; ECO: 55% and 65%; turn marker 45%, AHB-Lite 40% | met (sign-off's sdc and slack groups) | met at the final budgets |
+| slew, capacitance, fanout | Liberty and 1.0 ns | no violation at any corner | no violation |
+| antenna rule | no violation | none | none |
+| clk_core insertion at ss | at most 3.0 ns | 2.698 ns (`scripts/clock_report.py`, sign-off's parasitics) | 2.685 ns |
+| clock slew at tt | at most 150 ps | met (sign-off's clocks group) | met |
+| ECO leaves | at most 2.6 ns at ss, not later than the mean, room for 70 port registers | 2.003 to 2.155 ns against a 2.527 ns mean; 111 sinks of room at tt (`scripts/eco_leaves.py`) | the 70 moved registers on the six leaves, 2.053 to 2.224 ns at ss against a 2.524 ns mean, clock slew 99.5 to 112.2 ps at tt |
+| SRAM read nets (DR-9) | no buffer, capture within 100 um | met (`scripts/sram_nets.py`) | unchanged nets |
+| static IR drop | at most 3% per rail | 0.54% vccd1, 0.52% vssd1 | 0.59% vccd1, 0.86% vssd1 |
+| power at the workload | (reported) | 160.0 mW | 162.2 mW |
+| DRC, LVS, routing | clean | clean (SRAMs as the kit's black boxes) | clean |
+| pin edges | base: kick and interlock east; ECO: north, west half, in the pin-order file | met (`scripts/pin_edges.py`) | met, x 904.6 to 1,525.6 um in the file's order |
+| scan chains | every chain shifts | 8 chains (407 to 539 flops) flush on the final netlist (`scripts/scan_flush.py`) | the same chains flush on the ECO netlist |
+| equivalence with the frozen RTL | proved | proved (equiv, rtl) | proved (equiv, rtl) |
+| ECO: frozen clock cells and SRAMs | identical | | identical (`scripts/compare_revisions.py`; sign-off's frozen group) |
+| ECO: instances disturbed | at most 2,000 | | 1,013 by sign-off's count; 1,048 by the comparison script (715 added, 76 resized, 257 moved) |
+| mutants and coverage | 85% of 30, 70% of 20; 90% of lines and branches | 30 of 30 and 20 of 20; 100% of lines, 99.4% of branches | the same bench |
 
 ## Building and testing
 
@@ -66,26 +65,29 @@ read_slang, OpenROAD, Verilator, Icarus Verilog 13, KLayout's Python module
 its SRAM macros.
 
     make check            # the test command: everything CI runs
-    make test-model       # pytest of the reference model
+    make test-model       # pytest of the reference model and the project's scripts
     make check-vectors    # regenerate the bench vectors and compare with the committed ones
     make fourstate        # Icarus four-state reset check
     make signoff-function # signoff: lock, design, bench, coverage, mutants
     make place            # synthesis, floorplan, power grid, scan, placement (build/flow)
     make early            # signoff --early on the placed database
-    make gds              # clock tree, global route (with repair and antennas), detailed route, repair,
-                          # antennas, closing repair round, final database and GDS (build/flow)
-    make signoff          # the whole sign-off run, then every project script; fails unless SIGNOFF PASS
-                          # and every script passes (SIGNOFF_ARGS=--record to record the figures)
-    make -k project-checks # the project's utilization, clock, ECO-leaf, SRAM-net, pin-edge and scan-flush scripts
-    make handoff          # GDS, LEF, netlists, SPEF, Liberty per corner, SDCs, pin order
-    make eco              # the ECO revision on the base's final database (build/eco; in progress)
+    make gds              # clock trees, global route (with repair and antennas), detailed route,
+                          # repair, antennas, closing rounds, final database and GDS (build/flow)
+    make eco              # the ECO revision on the base's final database (build/eco)
+    make signoff          # both revisions: the base to GDS, its whole sign-off run and project
+                          # scripts, then the ECO, its run and scripts; fails unless both give
+                          # SIGNOFF PASS and every script passes (SIGNOFF_ARGS=--record to record)
+    make release          # the release bars on both revisions, after a recorded make signoff
+    make handoff          # both revisions' views under build/handoff/base and build/handoff/eco
 
-From an empty build/, `make signoff` runs synthesis, floorplan and placement
-(about 10 minutes), the clock tree and global route (5), detailed route
-(11), the repair, antenna and closing stages (about 20), and the sign-off
-run (about 25), with 8 threads. These are the stage times of runs 13c to 17,
-which were built stage by stage; one whole run from an empty build/ has not
-been timed yet.
+From an empty build/, `make signoff` took 52 minutes to the base's GDS
+(synthesis 1, floorplan and placement 9, clock trees 1, global route 2.5,
+detailed route 11, repair 6, antennas 7.5, closing rounds 13), then the
+base's sign-off run and scripts (25), the ECO stage (14) and its closing
+rounds (12), and the ECO's sign-off run and scripts (about 30), with 8
+threads (run 22). The flow repeats: a second build from an empty build/ gave the
+same databases byte for byte up to the repair stage, and the same reports
+after it.
 
 `.ci/run` installs what the checks use and runs `make check`. The bench
 vectors in `tests/cases/` are generated by `model/gen_cases.py` from the
@@ -106,15 +108,39 @@ scenarios in `model/scenarios.py` and committed with them.
 RTL freeze: commit fc932a2. From there on an RTL change needs a reason from a
 report, a review or a failing test, named in its commit message. None since.
 
-Closed:
+### Release 1.0
+
+Release 1.0 is commit RELEASE_COMMIT. The base revision is signed off:
+SIGNOFF PASS with every project script passing, recorded at 665128b on the
+databases that `make signoff` built from an empty build/ at dadf3cf, and the
+release bars passed (`make release`). The ECO revision is signed off too: SIGNOFF PASS with every ECO project script passing, recorded in the same run on the ECO databases that its stage built on the base's final one.
+Commits after dadf3cf change no file that the base's stages read. The ECO's
+stage files changed once after dadf3cf (efc24d0, its closing rounds); that
+commit landed before the release run reached the ECO, so the ECO's
+databases were built with it.
+
+Exit criteria of the specification:
+
+1. The base revision is signed off at the base budgets and pin edges: SIGNOFF
+   PASS, run 22.
+2. The ECO revision is signed off at the final budgets with the moved bus,
+   and proved equivalent to the frozen RTL: SIGNOFF PASS at the 55% and 65% budgets with the 70 ports on the north edge's west half; sign-off's equiv and rtl groups prove the ECO netlist equal to the synthesised netlist and the frozen RTL.
+3. A script shows every clock buffer and gate identical in both revisions
+   and counts the instances disturbed: `scripts/compare_revisions.py`
+   passes on run 22 (269 clock buffers, 57 clock inverters, 176 clock gates and 9 SRAMs identical; 1,048 disturbed, limit 2,000).
+4. Both GDS, netlists, constraints and pin orders are handed over:
+   `make handoff` builds both revisions' views with their manifests
+   (run 22: the 15 views and the manifest of each revision in 201 s).
+
+### Closed
+
 - Specification, reference model, RTL at full size, testbench: every bench
   run passes on the RTL with every kick word, kick_plane, kick_valid and AHB
   response compared each cycle; the second review's cases R2-1 to R2-6 each
   have a directed run that fails on an RTL copy broken as the case describes
-  (`doc/design_review.rst`).
-- Coverage 100% of lines and 99.4% of branches; mutants 30 of 30 and 20 of
-  20 in control logic. Four-state reset check in Icarus: no unknown output
-  in either reset order.
+  (`doc/design_review.rst`). Coverage 100% of lines and 99.4% of branches;
+  mutants 30 of 30 and 20 of 20 in control logic. Four-state reset check in
+  Icarus: no unknown output in either reset order.
 - Floorplan (specification, Floorplan): the register file is placed by
   function. Its AHB-Lite front end is fenced under the AHB-Lite pins, the
   shadow bank sits beside the active registers in the units, and the read
@@ -122,57 +148,47 @@ Closed:
   (runs 10 and 13c), and global routing has no overflow. The change was read
   by a reviewer who had only the requirements and the changed sections; the
   findings R3-1 to R3-15 and what answers each are in the design review.
-- Clock trees built by the flow for both clocks (clk_fabric: 2.10 to 2.45
-  ns at ss, against 3.22 to 3.67 ns from the stock builder); clock slew and
-  port-register skew pass at sign-off (runs 17 and 18).
-- Electrical: slew, capacitance and fanout pass at every corner in both
-  modes (run 18).
-- Timing: the global-route stage repairs on the global routes (-1.361 ns ->
-  +0.141 ns at ss, run 14); the repair stage and a closing round after the
-  antenna stage repair on the routed wires extracted with the kit's rules
-  for each corner, as sign-off extracts, and agree with sign-off within 5 ps;
-  sign-off's slack group passed in both modes at every corner in run 17
-  (run 18: one endpoint, see Open).
-- Routing: detailed route converges in its own passes (0 violations, 9
-  passes, 11 minutes, runs 17 and 18); routing, DRC and LVS pass at
-  sign-off.
-- SRAM read nets (DR-9) and every project script pass on runs 17 and 18.
-- CI (`.ci/run`) passed from a clean clone with an empty HOME at commit
-  9c2f217 in 11 min 3 s (and at 2b76ce3 in 11 min 46 s); later commits
-  change documents only.
+- Clock trees built by the flow for both clocks; clock slew and
+  port-register skew pass at sign-off.
+- Closure (runs 14 to 22): repair at global route on the global routes;
+  repair after detailed routing on the routed wires extracted with the kit's
+  rules for each corner, as sign-off extracts; diodes placed by the flow at
+  the pins over the antenna ratio; a buffer beside a pin that stays over it
+  with a diode (an SRAM input whose met4 wire no diode count could cover,
+  run 18); and up to three closing rounds, each on the extraction of the one
+  before, the later ones repairing only what is left. The flow's last setup
+  figure agrees with sign-off's within 5 ps.
+- The ECO (runs 20 to 22): the 70 ports and their registers moved to the
+  north edge, the registers on the six ECO leaves, the same scan chains, then
+  two of the base's later closing rounds with no clock buffer added.
+- CI (`.ci/run`) passed from a clean clone with an empty HOME at 2275b03
+  in 9 min 51 s.
 
-Open:
-- Slack (run 18): ahb_hrdata[7] output setup -0.011 ns at ss on one
-  endpoint. The closing round's last diode reroute comes after its timing
-  repair; run 17, with fewer diode rounds, passed all 42 slack items but
-  missed 24 slew pins at diode pins, which run 18's 25% slew margin cleared.
-  Next: a timing repair after the diode rounds, or a larger setup margin on
-  the read-data outputs.
-- Antenna (run 18): one net, NOTCH's SRAM addr0[4] on met4 (9,466 against
-  6,095 with two diodes); each diode raises the allowed ratio little, so the
-  met4 wire to the pin must be shortened (the address driver beside the
-  pin). Run 17 had 2 nets, run 14 99, run 10 778.
-- OpenROAD faults met and worked round, each recorded in its run: its
-  antenna repair crashes on the routed database (signal 11 in
-  `grt::RepairAntennas::setDiodeLoc`), so the flow places diodes itself;
-  its legaliser keeps every ungrouped cell out of a region's box even when
-  the region is inclusive, so the fences are taken down after global route.
+### Open
+
 - FIR_TAPS stays at 5, with 43,491 cells against the 34,000 estimate. The
   tap count whose cell count comes nearest 34,000 would be 4 (40,203
   cells); that removes a tap and an SRAM to approach an estimate whose basis
   (area-mapped multipliers, 26,980 cells) misses placed timing by 2.91 ns
   (`runs/02-area-mapping.rst`). Nine SRAMs are the specification's size.
+- The AHB-Lite read-data output is the block's critical path: +0.0175 ns at
+  ss in the base and +0.082 ns in the ECO revision, held by the closing
+  rounds' upsizing. The read multiplexer spreads over the register groups
+  that the floorplan places beside the units (specification, AHB-Lite
+  budgets).
+- OpenROAD faults met and worked round, each recorded in its run: its
+  antenna repair crashes on the routed database (signal 11 in
+  `grt::RepairAntennas::setDiodeLoc`), so the flow places diodes itself; its
+  legaliser keeps every ungrouped cell out of a region's box even when the
+  region is inclusive, so the fences are taken down after global route;
+  `sta::max_fanout_violation_count` crashed OpenSTA in the closing round's
+  test (signal 11 in `sta::CheckFanouts::check`), so that test counts slew
+  and capacitance only (no fanout limit applies to the block).
 - Weaknesses: the register file repeats one shadow-register block per group
   (`duplicates` lists it; a change needs a report's reason); the clock,
   global-route and repair stages open their sessions with the same lines;
-  the read-data path to ahb_hrdata holds only with the repairs' upsizing
-  (+0.045 ns at ss in the flow); the shift-mode figures at global route are
-  read over the functional constraints and are a guide only.
-- The ECO revision: its stages (`make eco`, into build/eco), constraints at
-  the final budgets, pin order and sign-off configuration have landed and
-  ran on run 10's base; they have not run on run 18's base, `make signoff`
-  does not yet run them, and the hand-off views of both revisions and
-  release 1.0 are not done. The revision comparison script
-  (`scripts/compare_revisions.py`) and its tests have landed.
-
-The design is not signed off.
+  in the ECO revision the east clock branch that clocked only the moved
+  registers stays in place with no sinks, since the clock tree is frozen,
+  and the scan hops from the moved registers run up to 1.8 mm; the
+  shift-mode figures at global route are read over the functional
+  constraints and are a guide only.
