@@ -96,7 +96,8 @@ eco-signoff: $(ECO_BUILD)/final.gds
 		case "$$verdict" in "SIGNOFF PASS "*) test $$checks -eq 0 ;; *) exit 1 ;; esac
 
 # project checks on the ECO layout, with the parasitics of its sign-off run
-ECO_CHECKS := eco-utilization-final eco-clock-report eco-moved-leaves eco-pin-edges eco-scan-flush eco-compare-revisions
+ECO_CHECKS := eco-utilization-final eco-clock-report eco-moved-leaves eco-sram-nets eco-pin-edges eco-scan-flush \
+	eco-compare-revisions
 .PHONY: eco-project-checks $(ECO_CHECKS)
 ECO_SIGNOFF_SPEF := $(SIGNOFF_ECO_OUT)/parasitics
 eco-project-checks: $(ECO_CHECKS)
@@ -112,6 +113,9 @@ eco-clock-report: $(ECO_BUILD)/final.odb
 eco-moved-leaves: $(ECO_BUILD)/final.odb
 	$(PYTHON) scripts/eco_leaves.py --revision eco --db $< --sdc $(ECO_FUNC_SDC) --views $(ECO_VIEWS) \
 		--spef-dir $(ECO_SIGNOFF_SPEF) --out $(ECO_REPORTS)/eco_leaves.txt --threads 4
+
+eco-sram-nets: $(ECO_BUILD)/final.odb
+	$(OPENROAD_PYTHON) scripts/sram_nets.py --db $< --out $(ECO_REPORTS)/sram_nets.txt
 
 # the zone of the setup's eco_zone_x
 ECO_ZONE_X := 900.0 1530.0

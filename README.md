@@ -46,7 +46,7 @@ sign-off's unless another source is named.
 | clk_core insertion at ss | at most 3.0 ns | 2.698 ns (`scripts/clock_report.py`, sign-off's parasitics) | 2.685 ns |
 | clock slew at tt | at most 150 ps | met (sign-off's clocks group) | met |
 | ECO leaves | at most 2.6 ns at ss, not later than the mean, room for 70 port registers | 2.003 to 2.155 ns against a 2.527 ns mean; 111 sinks of room at tt (`scripts/eco_leaves.py`) | the 70 moved registers on the six leaves, 2.053 to 2.224 ns at ss against a 2.524 ns mean, clock slew 99.5 to 112.2 ps at tt |
-| SRAM read nets (DR-9) | no buffer, capture within 100 um | met (`scripts/sram_nets.py`) | unchanged nets |
+| SRAM read nets (DR-9) | no buffer, capture within 100 um | met (`scripts/sram_nets.py`), 21.2 um at most | met, 21.2 um at most (run after the recorded run; now one of the ECO's checks) |
 | static IR drop | at most 3% per rail | 0.54% vccd1, 0.52% vssd1 | 0.59% vccd1, 0.86% vssd1 |
 | power at the workload | (reported) | 160.0 mW | 162.2 mW |
 | DRC, LVS, routing | clean | clean (SRAMs as the kit's black boxes) | clean |
