@@ -126,7 +126,34 @@ Liberty session stops::
 Release bars
 ------------
 
-RELEASE_SECTION
+The base's first release run (``signoff run --release`` at 2275b03, beside
+the ECO's recorded run) stopped in the mutants group on sign-off's own
+bench launch, as in run 14::
+
+    ERROR mutants      0 of 1 items passed, 16 s
+            error run: the bench did not start: prlimit: failed to execute .../mutants/bench0/test=interlock.sh: Text file busy
+
+``make release`` at 704cbda then ran the release bars on both revisions,
+one after the other, in 41 minutes::
+
+    SIGNOFF PASS funicular_tfb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS funicular_tfb_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The record group compared each run's figures with runs/signoff.csv and
+passed (18 items in the base, 19 in the ECO).
+
+The release run
+---------------
+
+``make signoff SIGNOFF_ARGS=--record`` at ff4a793 on the same build/ found
+every stage up to date and ran both revisions' sign-off runs and project
+scripts in 46 minutes::
+
+    sign-off: SIGNOFF PASS funicular_tfb: 29 passed; not applicable: frozen, rebuilt, levels, faults, record; project checks: exit 0
+    ECO sign-off: SIGNOFF PASS funicular_tfb_eco: 30 passed; not applicable: rebuilt, levels, faults, record; project checks: exit 0
+    make signoff: base exit 0, ECO exit 0
+
+The recorded figures came out as before, so runs/signoff.csv did not change.
 
 Not done in this run
 --------------------

@@ -29,3 +29,4 @@ run,commit,stage,fir_taps,cells_synth,setup_wns_ns,setup_tns_ns,hold_wns_ns,over
 20-eco-development,85e263a,ECO on run 18's base (make eco),5,43491,-0.013,,0.081,,,,disturbed 1079 of 2000; ahb_hrdata[0] -0.013 ns from the base; two ECO nets over the antenna ratio on met1 with a diode
 21-pin-buffer-size,dadf3cf,GDS and whole sign-off run in the worktree (not recorded),5,43491,0.017,0.000,0.083,0,0,47.2,buf_8 beside standard-cell pins; the same figures as run 19
 21-eco-closing-rounds,efc24d0,ECO on run 21's base with its closing rounds; whole sign-off run in the worktree (not recorded),5,43491,0.082,0.000,0.083,0,0,,ECO alone: ahb_hrdata[0] -0.018 ns and one reset pin over the ratio; closing rounds: one repair round and a buf_8 beside the pin; every group but record passes; disturbed 1013
+22-release-1.0,dadf3cf/efc24d0,make signoff from an empty build/; both revisions recorded and released,5,43491,0.017,0.000,0.083,0,0,47.2,base SIGNOFF PASS (29 groups) and release bars; ECO SIGNOFF PASS (30 groups: equiv rtl frozen goals) and release bars; ECO setup +0.082 ns; disturbed 1013 (sign-off) / 1048 (comparison script); every project script of both revisions passes

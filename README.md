@@ -110,14 +110,16 @@ report, a review or a failing test, named in its commit message. None since.
 
 ### Release 1.0
 
-Release 1.0 is commit RELEASE_COMMIT. The base revision is signed off:
-SIGNOFF PASS with every project script passing, recorded at 665128b on the
-databases that `make signoff` built from an empty build/ at dadf3cf, and the
-release bars passed (`make release`). The ECO revision is signed off too: SIGNOFF PASS with every ECO project script passing, recorded in the same run on the ECO databases that its stage built on the base's final one.
-Commits after dadf3cf change no file that the base's stages read. The ECO's
-stage files changed once after dadf3cf (efc24d0, its closing rounds); that
-commit landed before the release run reached the ECO, so the ECO's
-databases were built with it.
+Both revisions are signed off. The release run is `make signoff
+SIGNOFF_ARGS=--record` at commit ff4a793, which gave SIGNOFF PASS for the
+base (29 groups) and the ECO (30 groups) with every project script of both
+passing (`make signoff: base exit 0, ECO exit 0`, 46 minutes, recorded
+figures unchanged). Its databases are those that `make signoff` built from
+an empty build/ at dadf3cf (the base) and with efc24d0's ECO stage; the
+commits up to ff4a793 change no file that a stage reads, so its make found
+every stage up to date. `make release` at 704cbda passed the release bars on
+both revisions, and `make handoff` built both revisions' views. CLEAN_CLONE
+Later commits change documents and run records only.
 
 Exit criteria of the specification:
 
