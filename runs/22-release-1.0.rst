@@ -34,7 +34,8 @@ was started at commit dadf3cf with build/ pointing at an empty folder.
 4. The base's recorded run (``make signoff-base SIGNOFF_ARGS=--record`` at
    665128b, on the same databases) gave SIGNOFF PASS, and every project
    script passed, in 25 minutes. The ECO's recorded run followed in the
-   ECO's sub-make.
+   ECO's sub-make and gave SIGNOFF PASS with every ECO project script
+   passing (the whole make exited 2, for the base's stopped run).
 
 Base revision
 -------------
@@ -158,5 +159,12 @@ The recorded figures came out as before, so runs/signoff.csv did not change.
 Not done in this run
 --------------------
 
-- The ECO's recorded run and the base's release run ran side by side on the
-  same databases.
+- The first ``make signoff`` did not itself give the base's verdict, for the
+  argument error above. The base's SIGNOFF PASS comes from the recorded run
+  and from the release run on the databases that it built.
+- The ECO's stage files changed once (efc24d0) between the start of that
+  ``make signoff`` and its ECO stage, so no single commit built both
+  revisions from an empty build/. Commit ff4a793 reads the same stage files
+  as dadf3cf and efc24d0 together.
+- The base's first release run and the ECO's recorded run ran side by side
+  on the same databases; the mutants error above came then.

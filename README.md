@@ -126,10 +126,14 @@ Exit criteria of the specification:
 1. The base revision is signed off at the base budgets and pin edges: SIGNOFF
    PASS, run 22.
 2. The ECO revision is signed off at the final budgets with the moved bus,
-   and proved equivalent to the frozen RTL: SIGNOFF PASS at the 55% and 65% budgets with the 70 ports on the north edge's west half; sign-off's equiv and rtl groups prove the ECO netlist equal to the synthesised netlist and the frozen RTL.
+   and proved equivalent to the frozen RTL: SIGNOFF PASS at the 55% and 65%
+   budgets with the 70 ports on the north edge's west half; sign-off's equiv
+   and rtl groups prove the ECO netlist equal to the synthesised netlist and
+   to the frozen RTL.
 3. A script shows every clock buffer and gate identical in both revisions
    and counts the instances disturbed: `scripts/compare_revisions.py`
-   passes on run 22 (269 clock buffers, 57 clock inverters, 176 clock gates and 9 SRAMs identical; 1,048 disturbed, limit 2,000).
+   passes on run 22 (269 clock buffers, 57 clock inverters, 176 clock gates
+   and 9 SRAMs identical; 1,048 disturbed, limit 2,000).
 4. Both GDS, netlists, constraints and pin orders are handed over:
    `make handoff` builds both revisions' views with their manifests
    (run 22: the 15 views and the manifest of each revision in 201 s).
@@ -186,6 +190,9 @@ Exit criteria of the specification:
   `sta::max_fanout_violation_count` crashed OpenSTA in the closing round's
   test (signal 11 in `sta::CheckFanouts::check`), so that test counts slew
   and capacitance only (no fanout limit applies to the block).
+- Sign-off's mutants group twice stopped on its own bench launch ("Text file
+  busy", runs 14 and 22, each time with other runs beside it) and passed
+  when run again. No pending row stands for it, since nothing is left failing.
 - Weaknesses: the register file repeats one shadow-register block per group
   (`duplicates` lists it; a change needs a report's reason); the clock,
   global-route and repair stages open their sessions with the same lines;
