@@ -235,7 +235,8 @@ The SRAM has only a typical timing view, so every timing figure through an
 SRAM, in the Liberty views as elsewhere, is an estimate. The views of
 release 1.0 were built from run 22's final databases. Each Liberty view was
 written with its own corner alone loaded: the kick outputs' clock-to-output
-is about 3.4 ns at ss and 1.25 ns at ff.
+is about 3.4 ns at ss and 1.25 ns at ff in the base views, and 3.0 ns at ss
+in the ECO views, whose port registers sit beside the pins.
 
 Test
 ----

@@ -167,8 +167,9 @@ Exit criteria of the specification:
 - The ECO (runs 20 to 22): the 70 ports and their registers moved to the
   north edge, the registers on the six ECO leaves, the same scan chains, then
   two of the base's later closing rounds with no clock buffer added.
-- CI (`.ci/run`) passed from a clean clone with an empty HOME at 2275b03
-  in 9 min 51 s.
+- CI (`.ci/run`) passed from a clean clone with an empty HOME at 7b09a4b
+  in 10 min 47 s (and at 2275b03 in 9 min 51 s); later commits change
+  documents only.
 
 ### Open
 
