@@ -156,12 +156,23 @@ scripts in 46 minutes::
 
 The recorded figures came out as before, so runs/signoff.csv did not change.
 
+A clean clone of ff4a793 with no build/ ran ``make signoff-base`` in 71
+minutes (43 to GDS, beside other runs): the same final summary as run 22's
+base, and::
+
+    SIGNOFF PASS funicular_tfb: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    sign-off: SIGNOFF PASS funicular_tfb: ...; project checks: exit 0
+
+The lock is not applicable in a clone, whose parent folder holds no locked
+files; the record group compared the figures and passed.
+
 Not done in this run
 --------------------
 
 - The first ``make signoff`` did not itself give the base's verdict, for the
   argument error above. The base's SIGNOFF PASS comes from the recorded run
-  and from the release run on the databases that it built.
+  and from the release run on the databases that it built, and from the
+  clean clone's ``make signoff-base`` above.
 - The ECO's stage files changed once (efc24d0) between the start of that
   ``make signoff`` and its ECO stage, so no single commit built both
   revisions from an empty build/. Commit ff4a793 reads the same stage files

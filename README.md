@@ -118,7 +118,10 @@ figures unchanged). Its databases are those that `make signoff` built from
 an empty build/ at dadf3cf (the base) and with efc24d0's ECO stage; the
 commits up to ff4a793 change no file that a stage reads, so its make found
 every stage up to date. `make release` at 704cbda passed the release bars on
-both revisions, and `make handoff` built both revisions' views. CLEAN_CLONE
+both revisions, and `make handoff` built both revisions' views. A clean
+clone of ff4a793, with no build/, then gave SIGNOFF PASS for the base with
+every project script passing from `make signoff-base` in 71 minutes (its
+lock not applicable there, since the locked files lie outside the clone).
 Later commits change documents and run records only.
 
 Exit criteria of the specification:
