@@ -266,10 +266,10 @@ early: $(REPORTS)/placed_checks.txt
 	signoff run signoff/$(CONFIG).toml --early $(BUILD)/placed.odb --out $(BUILD)/signoff-early
 
 # continuous integration: model, vectors, four-state reset check, sign-off's function
-# groups, and the flow through placement with sign-off's early checks, for the
-# released block and the compact derivative
-.PHONY: check test-model check-vectors fourstate signoff-function
-check: test-model check-vectors fourstate signoff-function early compact-early
+# groups, every bench run at 12.5 ns on the RTL, and the flow through placement
+# with sign-off's early checks, for the released block and the compact derivative
+.PHONY: check test-model check-vectors fourstate signoff-function bench-12500 function-12500
+check: test-model check-vectors fourstate signoff-function bench-12500 early compact-early
 
 test-model:
 	$(PYTHON) -m pytest -q tests
@@ -282,6 +282,20 @@ fourstate:
 
 signoff-function:
 	signoff run signoff/$(CONFIG).toml --only lock,design,bench,coverage,mutants --out build/signoff-function
+
+# The compact's configuration with clk_core at 12.5 ns, in a scratch folder
+# (design file and functional constraints copied with the new period): every
+# bench run on the RTL at that period, with its own vectors; function-12500
+# adds sign-off's coverage and mutants, as the 80 MHz grade will be judged.
+PERIOD_12500 := build/period-12500
+$(PERIOD_12500)/$(DESIGN)_compact.toml: FORCE
+	$(PYTHON) scripts/period_config.py --config signoff/$(DESIGN)_compact.toml --period-ns 12.5 --out $(PERIOD_12500)
+
+bench-12500: $(PERIOD_12500)/$(DESIGN)_compact.toml
+	signoff run $< --only design,bench --out build/signoff-bench-12500
+
+function-12500: $(PERIOD_12500)/$(DESIGN)_compact.toml
+	signoff run $< --only design,bench,coverage,mutants --out build/signoff-function-12500
 
 # project checks on the final database, after the whole sign-off run has
 # extracted its parasitics into build/signoff-full/parasitics; each is a

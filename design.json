@@ -29,7 +29,7 @@
     "top": "funicular_tfb_tb",
     "files": ["tb/funicular_tfb_tb.sv"],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": ["tests/cases", "tests/vectors_12500ps"],
     "seconds": 40,
     "plusargs": [
       "+test=workload",

@@ -626,15 +626,65 @@ The reference model is bit- and cycle-exact at the ports. It generates the
 testbench's stimulus and expected values, which are committed with it. The
 testbench applies clocks on a fixed schedule so that every crossing is
 deterministic: clk_core rises at n x P for n >= 1 (P from ``+period_ns``,
-13.333 ns, in whole picoseconds) and falls P/2 later, rounded down to a whole
+in whole picoseconds) and falls P/2 later, rounded down to a whole
 picosecond; clk_fabric rises at 7.7 ns + 20 ns x m and falls 10 ns later. Inputs change and outputs
 are checked at the falling edges. A fabric register that changes at a
 clk_fabric edge at time T is taken by the first clk_core edge a after T; the
 core acts on it for every word sampled at edge a + 1 or later. Runs stay under
-15,000 clk_core cycles, within which no rising clk_core edge comes nearer than
-0.6 ns to a rising clk_fabric edge. The generator refuses a scenario whose
+15,000 clk_core cycles. The generator refuses a scenario whose
 outcome would depend on a timing that the interface leaves free, such as the
 exact cycle in which PENDING clears.
+
+Vectors per clk_core period
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock ratio fixes which clk_core edge takes each fabric change, so the
+expected values hold for one clk_core period only. Each period has its own
+set of vectors from the same scenarios, and the testbench opens the set of
+the period that it is given; a period without a set fails the run with a
+message naming the folder, and never falls back to another period's set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clk_core period
+     - Vectors
+     - Schedule
+     - Closest rising edges
+   * - 13.333 ns (13,333 ps), the released configurations
+     - ``tests/cases/<run>``
+     - three clk_core cycles are 39.999 ns against two clk_fabric cycles of
+       40 ns, so the phase moves by 1 ps every 40 ns
+     - 0.967 ns within the longest run (14,000 cycles)
+   * - 12.5 ns (12,500 ps), the 80 MHz speed grade
+     - ``tests/vectors_12500ps/<run>``
+     - eight clk_core cycles are exactly five clk_fabric cycles (100 ns),
+       so the same phases repeat
+     - 0.2 ns: clk_core edge 8k + 7 rises 0.2 ns before clk_fabric edge
+       5k + 4, with the 7.7 ns offset
+
+The testbench steps in whole picoseconds and its cells have no delay, so two
+edges 0.2 ns apart are taken in their order; the generator refuses a
+schedule with rising edges nearer than 0.2 ns. The closest separations are
+printed by the generator for each set. Differences between the sets:
+
+- review_reset: its two fabric resets are asserted at a falling clk_fabric
+  edge in the clk_core cycle before the served marker (and before the edge
+  after it). At 12.5 ns a 32-slot turn is exactly 40 clk_fabric cycles, every
+  marker has the same phase, and three clk_core cycles in eight hold no
+  falling clk_fabric edge; the turns start at edge 44 instead of 41, the first
+  start at which both cycles hold one.
+- resets: two STATUS reads of the core-reset sweep (offsets 16 and 21) would
+  land while PENDING may or may not have cleared; the generator moves each
+  such read one clk_core edge later until PENDING is certain, and compares
+  it in full. The 13.333 ns set has no such read and is unchanged.
+- errors: the first STATUS read, taken at once after both resets (fabric
+  edge 26, 527.7 ns), masks LOCKED at 12.5 ns: the first marker (edge 41,
+  512.5 ns) locks the core within the 32-cycle snapshot window before the
+  read, so the snapshot may or may not carry it. At 13.333 ns the marker
+  comes after the read. The read is meant to come at once after reset, so it
+  stays; the second read, once the snapshot is certain, compares LOCKED.
+  This is the only mask that the 12.5 ns set adds.
 
 Engineering change (ECO revision)
 ---------------------------------

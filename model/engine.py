@@ -7,10 +7,12 @@ engine runs the reference model (model/tfb_model.py) on it, plays the AHB-Lite
 master cycle by cycle against the model, fills the expected columns and writes
 the three files of tests/cases/<run>/.
 
-Time: core edge n (n >= 1) is the clk_core rising edge at n x 13333 ps, line
+Time: core edge n (n >= 1) is the clk_core rising edge at n x P ps, line
 n - 1 of core.hex. Fabric edge m (m >= 0) is the clk_fabric rising edge at
 7700 + 20000 m ps, line m of fabric.hex. Inputs given "at an edge" are sampled
-at that edge.
+at that edge. P is the clk_core period in whole picoseconds, 13333 unless
+tfb_model.set_core_period() gave another before the scenario was built; each
+period has its own set of vectors (model/gen_cases.py).
 
 Example::
 
@@ -45,7 +47,6 @@ import random
 
 from model import tfb_model
 from model.tfb_model import (
-    CORE_PERIOD_PS,
     FABRIC_OFFSET_PS,
     FABRIC_PERIOD_PS,
     ScenarioError,
@@ -159,8 +160,11 @@ class Scenario:
                                 % (name, core_cycles, MAX_CORE_CYCLES))
         self.name = name
         self.fir_taps = fir_taps
+
+        # the clk_core period that the scenario is built for; run() refuses another
+        self.period_ps = tfb_model.CORE_PERIOD_PS
         self.core_cycles = core_cycles
-        self.fabric_cycles = (core_cycles * CORE_PERIOD_PS - FABRIC_OFFSET_PS) // FABRIC_PERIOD_PS + 1
+        self.fabric_cycles = (core_cycles * self.period_ps - FABRIC_OFFSET_PS) // FABRIC_PERIOD_PS + 1
 
         # core inputs, index = core edge (index 0 unused)
         count = core_cycles + 1
@@ -285,7 +289,13 @@ class Scenario:
 # edge earlier or later than after two flops; the last variant's snapshots run about 20 fabric
 # cycles late, and every STATUS read must agree with the mask in each variant.
 VARIANTS = ((13, 2, 0), (13, 1, 0), (13, 3, 0), (13, 2, 14))
-MIN_EDGE_SPACING_PS = 500
+
+# The bench steps in whole picoseconds and its cells have no delay, so two edges
+# that are apart are taken in their order. The engine still keeps a margin: at
+# 13.333 ns no rising edges come nearer than 0.6 ns in a run, and at 12.5 ns the
+# 7.7 ns clk_fabric offset puts every eighth clk_core edge 0.2 ns before a
+# clk_fabric edge, so 0.2 ns is the smallest spacing allowed.
+MIN_EDGE_SPACING_PS = 200
 
 
 class Result:
@@ -425,23 +435,23 @@ def _check_clocks(scenario):
         nearest = tfb_model.fabric_edge_after(time)
         for m in (nearest - 1, nearest):
             if m >= 0 and abs(fabric_time(m) - time) < MIN_EDGE_SPACING_PS:
-                raise ScenarioError("clk_core edge %d is within 0.5 ns of clk_fabric edge %d" % (n, m))
+                raise ScenarioError("clk_core edge %d is within %d ps of clk_fabric edge %d" % (n, MIN_EDGE_SPACING_PS, m))
     for n in range(1, scenario.core_cycles + 1):
         if scenario.rst_core[n] == 0 and (n == 1 or scenario.rst_core[n - 1] == 1):
             time = tfb_model.core_fall_time(n)
             nearest = tfb_model.fabric_edge_after(time)
             for m in (nearest - 1, nearest):
                 if m >= 0 and abs(fabric_time(m) - time) < MIN_EDGE_SPACING_PS:
-                    raise ScenarioError("%s: core reset at edge %d is asserted within 0.5 ns of "
-                                        "clk_fabric edge %d" % (scenario.name, n, m))
+                    raise ScenarioError("%s: core reset at edge %d is asserted within %d ps of "
+                                        "clk_fabric edge %d" % (scenario.name, n, MIN_EDGE_SPACING_PS, m))
     for m in range(scenario.fabric_cycles):
         if scenario.rst_fabric[m] == 0 and (m == 0 or scenario.rst_fabric[m - 1] == 1):
             time = tfb_model.fabric_fall_time(m)
             nearest = tfb_model.core_edge_after(time)
             for n in (nearest - 1, nearest):
                 if n >= 1 and abs(core_time(n) - time) < MIN_EDGE_SPACING_PS:
-                    raise ScenarioError("%s: fabric reset at fabric edge %d is asserted within 0.5 ns "
-                                        "of clk_core edge %d; move it" % (scenario.name, m, n))
+                    raise ScenarioError("%s: fabric reset at fabric edge %d is asserted within %d ps "
+                                        "of clk_core edge %d; move it" % (scenario.name, m, MIN_EDGE_SPACING_PS, n))
     if fabric_time(scenario.fabric_cycles - 1) > last_time:
         raise ScenarioError("fabric lines run past the last core edge")
 
@@ -476,6 +486,9 @@ def run(scenario):
         operation.taken = None
     for previous, following in zip(scenario.operations, scenario.operations[1:]):
         previous.gap_after = following.gap
+    if scenario.period_ps != tfb_model.CORE_PERIOD_PS:
+        raise ScenarioError("%s: built for a clk_core period of %d ps, run at %d ps"
+                            % (scenario.name, scenario.period_ps, tfb_model.CORE_PERIOD_PS))
     _check_clocks(scenario)
     core_start, fabric_start = _first_resets(scenario)
 
@@ -667,7 +680,7 @@ class StatusWindow:
         self.arrivals = [[] for _ in tfb_model.STICKY_NAMES]
         for bit in range(4):
             for time in self.events[bit]:
-                self.arrivals[bit].append(self._arrival(time - CORE_PERIOD_PS, time, True))
+                self.arrivals[bit].append(self._arrival(time - tfb_model.CORE_PERIOD_PS, time, True))
         for start, end in self.core_resets:
             if end != float("inf"):
                 self.arrivals[tfb_model.STICKY_CORE_RESET].append(self._arrival(start, end, False))
@@ -687,7 +700,7 @@ class StatusWindow:
             released = fabric_time(end)
             if asserted > latest or released < earliest:
                 continue
-            if asserted < capture - 3 * CORE_PERIOD_PS:
+            if asserted < capture - 3 * tfb_model.CORE_PERIOD_PS:
                 # no snapshot is taken during the fabric reset, so the event waits for its end
                 low = max(low, end + 1)
             else:
@@ -809,6 +822,40 @@ def write_case(result, folder):
         handle.write(HEADER + "\n")
         for value in result.fabric_lines:
             handle.write("%032x\n" % value)
+
+
+def pending_masked_reads(result):
+    """STATUS reads whose PENDING bit the run left uncertain (the variants disagree at the read)."""
+    reads = []
+    for operation in result.operations:
+        if operation.kind != "read" or operation.address != tfb_model.STATUS or operation.mask is None:
+            continue
+        if not operation.mask & tfb_model.STATUS_PENDING:
+            reads.append(operation)
+    return reads
+
+
+def run_settled(scenario, limit=8):
+    """run(), with every STATUS read whose PENDING bit hinges on the free handshake timing moved later.
+
+    A read that lands while STATUS.PENDING may or may not have cleared would
+    be compared without that bit. Such a read is moved one clk_core edge (or
+    one clk_fabric edge, where it has no after_core) later and the scenario is
+    run again, until no read needs it. A scenario without such reads is run
+    once and comes out unchanged.
+    """
+    for _ in range(limit + 1):
+        result = run(scenario)
+        moved = pending_masked_reads(result)
+        if not moved:
+            return result
+        for operation in moved:
+            if operation.after_core is not None:
+                operation.after_core += 1
+            else:
+                operation.not_before = operation.address_edge + 1
+    raise ScenarioError("%s: STATUS reads still land on an uncertain PENDING after %d moves"
+                        % (scenario.name, limit))
 
 
 def example():

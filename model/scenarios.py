@@ -790,17 +790,48 @@ def review_commit():
     return s
 
 
-def fabric_reset_before(s, core_edge):
-    """A fabric reset of minimum length asserted at the last falling clk_fabric edge before `core_edge`."""
+def fabric_fall_before(s, core_edge):
+    """The fabric edge whose falling edge is the last one before `core_edge` in its clk_core cycle, or None."""
     edge = s.fabric_edge_after_core(core_edge)
     while tfb_model.fabric_fall_time(edge) > tfb_model.core_time(core_edge):
         edge -= 1
     asserted = tfb_model.fabric_fall_time(edge)
     if asserted < tfb_model.core_time(core_edge - 1):
+        return None
+    return edge
+
+
+def fabric_reset_before(s, core_edge):
+    """A fabric reset of minimum length asserted at the last falling clk_fabric edge before `core_edge`."""
+    edge = fabric_fall_before(s, core_edge)
+    if edge is None:
         raise tfb_model.ScenarioError("%s: no falling clk_fabric edge just before core edge %d"
                                       % (s.name, core_edge))
     s.fabric_reset(edge, 24)
     return edge
+
+
+def review_reset_first_turn(s, turn_len, indices):
+    """The first turn start from FIRST_TURN on at which both served markers have the fabric edges they need.
+
+    The reset of case `offset` is asserted at a falling clk_fabric edge in the
+    clk_core cycle before edge marker + offset. At 13.333 ns FIRST_TURN has
+    them; at 12.5 ns a 32-slot turn is exactly 40 clk_fabric cycles, so every
+    marker has the same phase and three clk_core cycles in eight hold no
+    falling clk_fabric edge: the turns then start a few edges later.
+    """
+    first_turn = FIRST_TURN
+    while True:
+        edges_found = True
+        for index, offset in indices:
+            served = marker(first_turn, turn_len, index)
+            if fabric_fall_before(s, served + offset) is None:
+                edges_found = False
+        if edges_found:
+            return first_turn
+        first_turn += 1
+        if first_turn > FIRST_TURN + 2 * turn_len:
+            raise tfb_model.ScenarioError("%s: no turn start gives both reset cases" % s.name)
 
 
 def review_reset():
@@ -808,8 +839,9 @@ def review_reset():
     s = Scenario("review_reset", core_cycles=4300)
     turn_len = 32
     lags = (0, 5, 9, 20)
-    s.turns(FIRST_TURN, turn_len)
-    s.beam(workload_beam(FIRST_TURN, turn_len, lags))
+    first_turn = review_reset_first_turn(s, turn_len, ((30, 0), (48, 1)))
+    s.turns(first_turn, turn_len)
+    s.beam(workload_beam(first_turn, turn_len, lags))
     start(s, workload_bank(turn_len, lags), not_before=FIRST_ACCESS)
 
     # two more banks, each different from the one before in every group but TURN_LEN
@@ -827,7 +859,7 @@ def review_reset():
 
     # the request falls in the cycle before the marker's edge, where it is already in the first synchronizer
     # flop, and then 1.3 ns before the edge after the marker's; the loads run for 12 edges after each
-    cases = ((marker(FIRST_TURN, turn_len, 30), 0, second), (marker(FIRST_TURN, turn_len, 48), 1, third))
+    cases = ((marker(first_turn, turn_len, 30), 0, second), (marker(first_turn, turn_len, 48), 1, third))
     for served, offset, settings in cases:
         program(s, settings, after_core=served - 400, after_pending=True)
         commit_for_marker(s, served, expect="OKAY")

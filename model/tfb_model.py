@@ -7,7 +7,9 @@ fixed clock schedule, so each domain reads the other's registers as they stand
 at its own edge, which is the crossing rule of the specification.
 """
 
-CORE_PERIOD_PS = 13333
+# clk_core period of the bench's clock schedule; set_core_period() changes it
+DEFAULT_CORE_PERIOD_PS = 13333
+CORE_PERIOD_PS = DEFAULT_CORE_PERIOD_PS
 FABRIC_PERIOD_PS = 20000
 FABRIC_OFFSET_PS = 7700
 SNAPSHOT_WINDOW_PS = 32 * FABRIC_PERIOD_PS
@@ -30,6 +32,18 @@ class ModelError(Exception):
 
 
 # clock schedule
+
+def set_core_period(period_ps):
+    """Set the clk_core period in whole picoseconds for every later scenario and run.
+
+    The bench takes +period_ns, rounds it to whole picoseconds and rises at
+    n x P; the model's schedule is the same. clk_fabric is unchanged.
+    """
+    global CORE_PERIOD_PS
+    if not isinstance(period_ps, int) or period_ps < 2:
+        raise ValueError("the clk_core period is a whole number of picoseconds, at least 2")
+    CORE_PERIOD_PS = period_ps
+
 
 def core_time(edge):
     return edge * CORE_PERIOD_PS

@@ -8,6 +8,10 @@ module funicular_tfb_tb;
   localparam longint WATCHDOG_MARGIN_PS = 1000000;
   localparam int REPORT_LIMIT = 20;
 
+  // the clk_core period of the vectors in tests/cases; every other period
+  // has its own folder, tests/vectors_<period in ps>ps
+  localparam longint CASES_PERIOD_PS = 13333;
+
   // core ports
   logic clk_core;
   logic rst_core_n;
@@ -338,8 +342,23 @@ module funicular_tfb_tb;
   // vector loading and format checks
   task automatic load_vectors(output bit loaded);
     string folder;
+    int length_file;
     loaded = 1'b0;
-    folder = {"tests/cases/", test_name, "/"};
+
+    // the vectors of this clk_core period, never another period's
+    if (core_period_ps == CASES_PERIOD_PS) begin
+      folder = {"tests/cases/", test_name, "/"};
+    end
+    else begin
+      folder = $sformatf("tests/vectors_%0dps/%s/", core_period_ps, test_name);
+    end
+    length_file = $fopen({folder, "length.hex"}, "r");
+    if (length_file == 0) begin
+      $display("no vectors for a clk_core period of %0d ps: %slength.hex cannot be opened", core_period_ps, folder);
+      return;
+    end
+    $fclose(length_file);
+    $display("vectors from %s", folder);
     length_words[0] = 32'd0;
     length_words[1] = 32'd0;
     $readmemh({folder, "length.hex"}, length_words);

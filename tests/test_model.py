@@ -529,7 +529,7 @@ def test_fabric_reset_near_a_core_edge_is_refused():
     s = Scenario("near", core_cycles=7200)
     edge = next(m for m in range(4000, 4800)
                 if abs(tfb_model.fabric_fall_time(m) - tfb_model.core_time(
-                    tfb_model.core_edge_after(tfb_model.fabric_fall_time(m) - 1))) < 500)
+                    tfb_model.core_edge_after(tfb_model.fabric_fall_time(m) - 1))) < engine.MIN_EDGE_SPACING_PS)
     s.fabric_reset(edge, 24)
     with pytest.raises(ScenarioError):
         engine.run(s)
@@ -573,8 +573,8 @@ def test_check_fails_on_a_changed_case(tmp_path):
     runs = {"example": engine.example}
     committed = tmp_path / "committed"
     generated = tmp_path / "generated"
-    gen_cases.generate(str(committed), runs)
-    gen_cases.generate(str(generated), runs)
+    gen_cases.generate(str(committed), runs, 13333)
+    gen_cases.generate(str(generated), runs, 13333)
     assert gen_cases.compare(str(committed), str(generated), runs) == []
 
     # one expected kick word changed by one bit must be reported
@@ -640,3 +640,93 @@ def test_first_word_after_a_core_reset():
 
 def test_committed_cases_match_the_model():
     assert gen_cases.main(["--check"]) == 0
+
+
+# clk_core periods
+
+def test_period_is_whole_picoseconds():
+    with pytest.raises(ValueError):
+        tfb_model.set_core_period(12.5)
+    with pytest.raises(ValueError):
+        tfb_model.set_core_period(1)
+    assert tfb_model.CORE_PERIOD_PS == tfb_model.DEFAULT_CORE_PERIOD_PS
+
+
+def test_scenario_runs_only_at_its_own_period():
+    s = Scenario("period", core_cycles=300)
+    tfb_model.set_core_period(12500)
+    try:
+        with pytest.raises(ScenarioError):
+            engine.run(s)
+    finally:
+        tfb_model.set_core_period(tfb_model.DEFAULT_CORE_PERIOD_PS)
+
+
+def test_schedule_at_12500_ps():
+    tfb_model.set_core_period(12500)
+    try:
+        s = Scenario("schedule", core_cycles=800)
+        # 800 cycles of 12.5 ns hold 500 clk_fabric edges from 7.7 ns on
+        assert s.fabric_cycles == 500
+        assert tfb_model.core_time(8) == 100000
+        # every eighth clk_core edge comes 0.2 ns before a clk_fabric edge
+        assert gen_cases.closest_separation(800) == 200
+        assert tfb_model.fabric_time(4) - tfb_model.core_time(7) == 200
+    finally:
+        tfb_model.set_core_period(tfb_model.DEFAULT_CORE_PERIOD_PS)
+
+
+def test_example_differs_between_periods():
+    # the same scenario at 12.5 ns has fewer clk_fabric lines and its own expected values
+    slow = engine.run(engine.example())
+    tfb_model.set_core_period(12500)
+    try:
+        fast = engine.run(engine.example())
+    finally:
+        tfb_model.set_core_period(tfb_model.DEFAULT_CORE_PERIOD_PS)
+    assert len(slow.core_lines) == len(fast.core_lines) == 3000
+    assert len(fast.fabric_lines) < len(slow.fabric_lines)
+    assert any(line >> 65 & 1 for line in fast.core_lines)
+
+
+def test_period_folders():
+    assert gen_cases.period_folder(13333).endswith(os.path.join("tests", "cases"))
+    assert gen_cases.period_folder(12500).endswith(os.path.join("tests", "vectors_12500ps"))
+
+
+def test_check_fails_on_a_missing_period_folder(tmp_path):
+    runs = {"example": engine.example}
+    generated = tmp_path / "generated"
+    gen_cases.generate(str(generated), runs, 12500)
+    problems = gen_cases.compare(str(tmp_path / "missing"), str(generated), runs)
+    assert problems and "no committed folder" in problems[0]
+
+
+def pending_probe(edge):
+    s = Scenario("pending_read", core_cycles=600)
+    s.commit(not_before=30)
+    read = s.read(tfb_model.STATUS, at=edge)
+    return s, read
+
+
+def test_read_on_an_uncertain_pending_is_moved():
+    # find a STATUS read that run() leaves without its PENDING bit
+    for edge in range(32, 200):
+        s, read = pending_probe(edge)
+        engine.run(s)
+        if not read.mask & tfb_model.STATUS_PENDING:
+            break
+    else:
+        pytest.fail("no read landed on an uncertain PENDING")
+    s, read = pending_probe(edge)
+    read.at = None
+    read.not_before = edge
+    engine.run_settled(s)
+    assert read.address_edge > edge and read.mask & tfb_model.STATUS_PENDING
+
+    # with no move allowed the same scenario is refused
+    s, read = pending_probe(edge)
+    read.at = None
+    read.not_before = edge
+    with pytest.raises(ScenarioError):
+        engine.run_settled(s, limit=0)
