@@ -269,7 +269,7 @@ early: $(REPORTS)/placed_checks.txt
 # groups, every bench run at 12.5 ns on the RTL, and the flow through placement
 # with sign-off's early checks, for the released block and the compact derivative
 .PHONY: check test-model check-vectors fourstate signoff-function bench-12500 function-12500
-check: test-model check-vectors fourstate signoff-function bench-12500 early compact-early
+check: early compact-early test-model check-vectors fourstate signoff-function bench-12500
 
 test-model:
 	$(PYTHON) -m pytest -q tests
@@ -280,8 +280,11 @@ check-vectors:
 fourstate:
 	$(PYTHON) scripts/fourstate.py --out build/fourstate
 
+# cores for sign-off's function runs, pinned, so that they run beside the placements
+SIGNOFF_JOBS ?= 4
 signoff-function:
-	signoff run signoff/$(CONFIG).toml --only lock,design,bench,coverage,mutants --out build/signoff-function
+	signoff run signoff/$(CONFIG).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+		--out build/signoff-function
 
 # The compact's configuration with clk_core at 12.5 ns, in a scratch folder
 # (design file and functional constraints copied with the new period): every
@@ -292,10 +295,10 @@ $(PERIOD_12500)/$(DESIGN)_compact.toml: FORCE
 	$(PYTHON) scripts/period_config.py --config signoff/$(DESIGN)_compact.toml --period-ns 12.5 --out $(PERIOD_12500)
 
 bench-12500: $(PERIOD_12500)/$(DESIGN)_compact.toml
-	signoff run $< --only design,bench --out build/signoff-bench-12500
+	signoff run $< --only design,bench -j $(SIGNOFF_JOBS) --out build/signoff-bench-12500
 
 function-12500: $(PERIOD_12500)/$(DESIGN)_compact.toml
-	signoff run $< --only design,bench,coverage,mutants --out build/signoff-function-12500
+	signoff run $< --only design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff-function-12500
 
 # project checks on the final database, after the whole sign-off run has
 # extracted its parasitics into build/signoff-full/parasitics; each is a
