@@ -423,6 +423,7 @@ $(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF)/$(DESIGN).%.spef $(HANDOFF_WORK)/timing_m
 # the ECO revision: its stages, sign-off run and project checks
 include make/eco.mk
 include make/compact.mk
+include make/grade_study.mk
 
 # The release bars on both revisions and the compact derivative, each in a run
 # of its own after the recorded one (make signoff SIGNOFF_ARGS=--record), since
