@@ -5,7 +5,8 @@ The plan was reviewed twice before design work, by readers who had only the
 requirements and the plan, working concrete cases through it. The first round
 gave DR-1 to DR-9, the second R2-1 to R2-6. A third review, of the register
 file's place and the clk_fabric tree, gave R3-1 to R3-15, and a fourth, of the
-compact derivative's floorplan and clocking, gave C-1 to C-7 (last table). Each
+compact derivative's floorplan and clocking, gave C-1 to C-7, and a fifth, of
+the 80 MHz speed grade's plan, gave G-1 to G-4 (last table). Each
 row gives the failing case,
 its severity, the fix and where it stands, and the test or run that shows it.
 States: *shown* (the named test or run passes), *open* (the test or run is not
@@ -423,3 +424,86 @@ history links; pin spans and the north zone in the die's west half; the
 inputs' setup and hold at 65%; the met5 and rail arithmetic, via and ring
 connections and the met4 straps left in each channel; the clk_fabric scan
 chain's length at 25 MHz; the AHB-Lite write path.
+
+Fifth review: the 80 MHz speed grade's plan
+-------------------------------------------
+
+The plan for an 80 MHz speed grade of the compact derivative (clk_core at
+12.5 ns, the same logic, die and pins) was read by a reader with the
+requirements, the plan, its draft limits and the compact's run records, who
+recomputed its budgets at 12.5 ns before any of it was built. G-1 and G-4
+are shown by run 26 (vectors per clk_core period; the compact's routed
+layout timed at 12.5 ns); G-2 and G-3 stay open until the grade is built
+and signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 6 28 18 6
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Shown by
+     - State
+   * - G-1
+     - Sign-off runs every bench run at the configuration's clk_core period
+       and takes power from the workload at the constraints' period, but the
+       vectors fix the clock ratio (13.333 ns against a 20 ns clk_fabric).
+       With the design file's clk_core at 12.5 ns, 10 of the 12 runs fail on
+       the released RTL (workload: TURN_COUNT read at clk_fabric edge 5334,
+       0x0a expected, 0x0b seen).
+     - high
+     - The bench takes its vectors per clk_core period (tests/cases at
+       13.333 ns, tests/vectors_12500ps at 12.5 ns) and fails on a period
+       without a set; the model and generator take the period, regenerate
+       the 13.333 ns set byte for byte and give a 12.5 ns set from the same
+       scenarios (specification, Verification).
+     - run 26: all twelve runs pass at 12.5 and at 13.333 ns on the RTL;
+       at 12.5 ns sign-off's design, bench, coverage and mutants groups pass
+       on the compact's scratch configuration (30 of 30, 20 of 20 mutants;
+       100% lines, 99.4% branches) and gatesim on its netlists; ``make
+       check`` runs the 12.5 ns bench
+     - shown
+   * - G-2
+     - The locked 3% would pass a grade over the block's 1% share of the
+       top's drop budget: the compact's vccd1 drop of 0.95% at 46.6 mW of
+       standard cells becomes about 1.02% at 80 MHz.
+     - medium
+     - The grade's limits take 1% per rail; the rows in an SRAM's halo that
+       meet no met4 strap get their own feed by design.
+     - run 26 confirms the case on the compact's layout at 12.5 ns: 1.0146%
+       (18.3 mV) on vccd1, all 51 nodes over 1% in one row under u_dl0's
+       south edge at the west core edge; the fix is shown only by sign-off's
+       ir group on the grade
+     - open
+   * - G-3
+     - Port registers must sit within max(3% of 12.5 ns, 0.5 ns) of the
+       mean arrival, so the kick leaves have a window of about 0.27 ns, not
+       a free lever.
+     - medium
+     - The plan states the window and the other levers (output stage, a
+       lower mean, registers listed as clocked apart with their reason).
+     - run 26 measured the window on the compact at 12.5 ns: 2.054 to 2.322
+       ns, with the leaves already at 2.144 to 2.206 ns, so earlier leaves
+       give at most +0.10 ns and the output stage is the lever; shown only
+       by sign-off's clocks and slack groups on the grade
+     - open
+   * - G-4
+     - The pickup and turn budgets were quoted without the 0.4 ns setup
+       uncertainty (5.625 and 6.875 ns instead of 5.225 and 6.475 ns).
+     - low
+     - Budgets restated with the uncertainty: the pickups lose 0.375 ns and
+       the turn marker 0.458 ns against the compact.
+     - run 26, the compact's routed layout at 12.5 ns by port class: pickup
+       and turn inputs +1.139 ns at 13.333 ns and +0.764 ns at 12.5 ns
+       (0.375 ns less); kick outputs +0.459 to +0.168 ns, interlock inputs
+       +1.792 to +1.500 ns
+     - shown
+
+Cases worked through that passed: the kick output arithmetic, the
+interlock inputs, the register-path estimate (-0.27 ns; run 26 gives
+-0.270 ns), SRAM capture (4.86 ns; run 26 gives +4.862 ns) and input setup,
+insertion, the 12 ns crossing bound against 12.5 ns, the power estimate
+(run 26: 49.6 mW of standard cells), throughput and latency, and the draft
+limits' port patterns and modes.

@@ -37,3 +37,4 @@ run,commit,stage,fir_taps,cells_synth,setup_wns_ns,setup_tns_ns,hold_wns_ns,over
 23e-compact-fenced-front-end,3610b97+trial,global route (compact),5,43491,0.032,0.000,0.077,0,,65.02,strips out of the rows and the front end fenced in the south mouth: read data +0.032 ns (23c +2.002); not kept
 24-compact-first-sign-off,8ffae07/8848529,GDS and whole sign-off run (compact; not recorded),5,43491,0.459,0.000,0.085,0,0,66.25,29 groups pass; record failed (no row yet); scan flush failed on its own depth bound (fixed in 55393b1); IR 0.95% vccd1; wire 1.97 m
 25-release-1.1,55393b1,make signoff --record: base and ECO on databases reproduced from a clean clone; compact from an empty folder; all three recorded and released,5,43491,0.459,0.000,0.085,0,0,66.25,base SIGNOFF PASS (29 groups) and ECO (30) with run 22's figures unchanged; compact SIGNOFF PASS (29 groups) with every project script passing; compact layout byte for byte run 24's
+26-grade-study,1f9bb55/09c47d2,compact routed layout (run 25) timed at a 12.5 ns clk_core period; vectors per period,5,43491,-0.270,-0.598,0.085,,,66.25,estimate for the 80 MHz grade (not a sign-off): 8 failing register endpoints in u_fir and u_vs; kick outputs +0.168 ns; power 161.61 mW; vccd1 drop 1.015%; every bench run passes at 12.5 and 13.333 ns
