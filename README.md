@@ -376,4 +376,7 @@ Exit criteria of the specification:
   and the scan hops from the moved registers run up to 1.8 mm; the
   shift-mode figures at global route are read over the functional
   constraints and are a guide only; the compact's floorplan script repeats
-  the base's SRAM lookup and placement loop (`duplicates`).
+  the base's SRAM lookup and placement loop (`duplicates`); the speed-grade
+  timing study (`scripts/grade_timing.py`) opens its sessions with the same
+  lines as `scripts/timing_corner.py`, with the SRAM's typical Liberty in
+  place of the flow's copies (`duplicates`).
