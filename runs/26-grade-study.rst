@@ -493,4 +493,5 @@ sign-off's function runs at 4 cores, and the model's tests, vector checks,
 four-state check and the 12.5 ns bench beside them. From a clean clone at
 ab24e9c with an empty HOME: passed in 542 s (9 min 2 s), against 20 min 25 s
 before, with the timing study's sessions (4 threads) running beside it for
-part of the time.
+part of the time; at ee2ebb4 (this record and its tests included), with
+nothing beside it: passed in 537 s (8 min 57 s).

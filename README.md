@@ -202,8 +202,9 @@ grade itself is not started. Release 1.1's figures remain those of run 25.
   share in one row under u_dl0 (`runs/26-grade-study.rst`; design review
   G-1 to G-4).
 - CI (`.ci/run`) runs the checks side by side and passed from a clean clone
-  with an empty HOME at ab24e9c in 9 min 2 s (was 20 min 25 s), with the
-  12.5 ns bench included.
+  with an empty HOME at ee2ebb4 in 8 min 57 s with nothing beside it (at
+  ab24e9c in 9 min 2 s; 20 min 25 s before), with the 12.5 ns bench
+  included.
 
 ### Release 1.1
 
@@ -314,9 +315,9 @@ Exit criteria of the specification:
 - The ECO (runs 20 to 22): the 70 ports and their registers moved to the
   north edge, the registers on the six ECO leaves, the same scan chains, then
   two of the base's later closing rounds with no clock buffer added.
-- CI (`.ci/run`) passed from a clean clone with an empty HOME at ab24e9c
-  in 9 min 2 s, the compact's placement and early checks and the 12.5 ns
-  bench included (run 26).
+- CI (`.ci/run`) passed from a clean clone with an empty HOME at ee2ebb4
+  in 8 min 57 s, the compact's placement and early checks and the 12.5 ns
+  bench included (run 26); later commits change documents only.
 - The bench at 12.5 ns (run 26): vectors per clk_core period, every run
   passing on the RTL at 12.5 and 13.333 ns; review G-1 and G-4 shown.
 
