@@ -266,10 +266,13 @@ early: $(REPORTS)/placed_checks.txt
 	signoff run signoff/$(CONFIG).toml --early $(BUILD)/placed.odb --out $(BUILD)/signoff-early
 
 # continuous integration: model, vectors, four-state reset check, sign-off's function
-# groups, every bench run at 12.5 ns on the RTL, and the flow through placement
-# with sign-off's early checks, for the released block and the compact derivative
+# groups on the released block and on the 80 MHz grade (every bench run at
+# 12.5 ns on the locked 12.5 ns vectors), the grade's generated files, and the
+# flow through placement with sign-off's early checks, for the released block,
+# the compact derivative and the grade
 .PHONY: check test-model check-vectors fourstate signoff-function bench-12500 function-12500
-check: early compact-early test-model check-vectors fourstate signoff-function bench-12500
+check: early compact-early grade80-early test-model check-vectors grade80-files fourstate \
+	signoff-function grade80-function
 
 test-model:
 	$(PYTHON) -m pytest -q tests
@@ -424,6 +427,7 @@ $(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF)/$(DESIGN).%.spef $(HANDOFF_WORK)/timing_m
 include make/eco.mk
 include make/compact.mk
 include make/grade_study.mk
+include make/grade80.mk
 
 # The release bars on both revisions and the compact derivative, each in a run
 # of its own after the recorded one (make signoff SIGNOFF_ARGS=--record), since

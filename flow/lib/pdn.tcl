@@ -21,3 +21,9 @@ define_pdn_grid -name sram_grid -macro -cells $::sram_master -voltage_domains CO
 add_pdn_connect -grid sram_grid -layers {met4 met5}
 
 pdngen
+
+# a block's own additions to the grid, after the kit's generator: a block
+# folder's floorplan.tcl may define block_grid_additions
+if {[llength [info procs block_grid_additions]] > 0} {
+    block_grid_additions
+}

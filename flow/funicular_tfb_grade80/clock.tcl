@@ -1,0 +1,2 @@
+# The grade's clock trees: the compact's plan.
+source flow/funicular_tfb_compact/clock.tcl

@@ -1,0 +1,58 @@
+# The 80 MHz speed grade of the compact derivative: the compact's frozen
+# logic, die and pins at a 12.5 ns clk_core period. Its stages are the base's
+# rules, run in a make of their own with the grade's block folder (which reads
+# the compact's and adds its changes), settings, constraints and build folder.
+# The base's and the compact's block files are inputs of every stage.
+GRADE80 := $(DESIGN)_grade80
+GRADE80_BUILD ?= build/grade80
+GRADE80_SIGNOFF_OUT ?= build/signoff-grade80
+GRADE80_PERIOD_PS := 12500
+
+GRADE80_SETTINGS := BUILD=$(GRADE80_BUILD) CONFIG=$(GRADE80) BLOCK=$(GRADE80) \
+	BLOCK_TCL="flow/$(DESIGN)/setup.tcl flow/$(DESIGN)/clock.tcl flow/$(DESIGN)/route.tcl \
+		flow/$(DESIGN)/repair.tcl flow/$(COMPACT)/setup.tcl flow/$(COMPACT)/clock.tcl \
+		flow/$(COMPACT)/floorplan.tcl flow/$(COMPACT)/route.tcl flow/$(COMPACT)/repair.tcl \
+		flow/$(GRADE80)/setup.tcl" \
+	FUNC_SDC=constraints/$(GRADE80)_func.sdc SHIFT_SDC=constraints/$(DESIGN)_eco_shift.sdc \
+	CORE_PERIOD_PS=$(GRADE80_PERIOD_PS) \
+	UTILIZATION_TARGET=0.65 REVISION_CHECKS=compact SIGNOFF_OUT=$(GRADE80_SIGNOFF_OUT) \
+	PROJECT_CHECKS="utilization-final clock-report sram-nets pin-edges scan-flush register-groups" \
+	PIN_EDGE_ARGS="--order flow/$(DESIGN)/eco_pin_order.txt --zone-x $(COMPACT_ZONE_X)"
+
+# grade80-STAGE runs the base's STAGE target on the grade
+GRADE80_STAGES := synth floorplan place early cts global_route route repair antenna closure final gds
+.PHONY: $(addprefix grade80-,$(GRADE80_STAGES)) grade80-signoff grade80-project-checks grade80-release
+$(addprefix grade80-,$(GRADE80_STAGES)):
+	$(MAKE) $(patsubst grade80-%,%,$@) $(GRADE80_SETTINGS)
+
+# the whole sign-off run and the grade's project checks, as for the compact
+grade80-signoff:
+	$(MAKE) signoff-base $(GRADE80_SETTINGS)
+
+grade80-project-checks:
+	$(MAKE) -k project-checks $(GRADE80_SETTINGS) SIGNOFF_SPEF=$(GRADE80_SIGNOFF_OUT)/parasitics
+
+# the release bars, in a run of their own after the recorded one
+grade80-release:
+	mkdir -p $(GRADE80_BUILD)/logs
+	signoff run signoff/$(GRADE80).toml --release --out build/signoff-grade80-release \
+		> $(GRADE80_BUILD)/logs/release.log 2>&1; \
+		status=$$?; tail -n 1 $(GRADE80_BUILD)/logs/release.log; exit $$status
+
+# hand-off views, from the grade's final database, GDS and netlist
+.PHONY: grade80-handoff
+grade80-handoff:
+	$(MAKE) handoff-revision REVISION=grade80 HANDOFF_SOURCE=$(GRADE80_BUILD) VIEWS=$(GRADE80_BUILD)/views \
+		HANDOFF_FUNC_SDC=constraints/$(GRADE80)_func.sdc HANDOFF_SHIFT_SDC=constraints/$(DESIGN)_eco_shift.sdc
+
+# the grade's design file and functional constraints against their generator
+.PHONY: grade80-files
+grade80-files:
+	$(PYTHON) scripts/grade_files.py --check
+
+# sign-off's function groups on the grade's own configuration: every bench
+# run at 12.5 ns on the locked 12.5 ns vectors, coverage and mutants
+.PHONY: grade80-function
+grade80-function:
+	signoff run signoff/$(GRADE80).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+		--out build/signoff-grade80-function
