@@ -5,9 +5,9 @@ The plan was reviewed twice before design work, by readers who had only the
 requirements and the plan, working concrete cases through it. The first round
 gave DR-1 to DR-9, the second R2-1 to R2-6. A third review, of the register
 file's place and the clk_fabric tree, gave R3-1 to R3-15, and a fourth, of the
-compact derivative's floorplan and clocking, gave C-1 to C-7, and a fifth, of
-the 80 MHz speed grade's plan, gave G-1 to G-4 (last table). Each
-row gives the failing case,
+compact derivative's floorplan and clocking, gave C-1 to C-7, a fifth, of
+the 80 MHz speed grade's plan, gave G-1 to G-4, and a sixth, of the grade's
+specification, gave G-5 to G-9 (last table). Each row gives the failing case,
 its severity, the fix and where it stands, and the test or run that shows it.
 States: *shown* (the named test or run passes), *open* (the test or run is not
 yet in place or does not yet pass; the README lists it). Each R2 test was also
@@ -507,3 +507,168 @@ interlock inputs, the register-path estimate (-0.27 ns; run 26 gives
 insertion, the 12 ns crossing bound against 12.5 ns, the power estimate
 (run 26: 49.6 mW of standard cells), throughput and latency, and the draft
 limits' port patterns and modes.
+
+Sixth review: the 80 MHz grade's specification
+----------------------------------------------
+
+The grade's section of the specification (80 MHz speed grade, with the
+sections that it cites) was read by one reader with the requirements, who
+worked its budgets through before the grade was built at full length. The
+figures are hand estimates from the specification and the kit's Liberty, at
+ss_100C_1v60 for setup and ff_n40C_1v95 for hold, with 5% derates on cells
+and nets and 10% on the SRAM's typical-only view, and not from a layout of
+the grade. Every finding stays open until the grade's own runs show it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 6 28 18 6
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Shown by
+     - State
+   * - G-5
+     - The kick output table leaves 0.358 ns, but it counts the leaf's load
+       twice and leaves out the port register's real load. Run 26's
+       arrivals of 2.144 to 2.206 ns were measured with the registers on
+       the leaves (12 to 15 each, not 22), so the 0.111 ns is already in
+       them. The worst register, an sdfrtp_1 that also drives a scan
+       successor 267 um away (49 fF), takes 1.130 ns from clock to output
+       (1.076 ns x 1.05, rising, at 0.17 ns clock slew), and its 0.65 ns
+       output slew slows the buf_4 to 0.506 ns (0.482 ns x 1.05) against
+       the table's 0.311 ns. That leaves 3.975 - 2.206 - 1.130 - 0.506 =
+       0.13 ns before wires (run 26: +0.168 ns), and 0.04 ns with a leaf at
+       the compact's planned 2.3 ns. Earlier leaves give at most 0.15 ns
+       (2.206 ns down to the window's floor of 2.054 ns), not 0.09 ns, and
+       resizing by the repair about 0.2 ns (sdfrtp_2 leaves 0.34 ns).
+     - medium
+     - Keep the scan wire off every kick port register's output. The chain
+       is stitched so that the scan enters and leaves the kick group
+       through last-rank registers and each port register's successor is
+       its neighbour in the row, or a buf_1 beside the register drives any
+       scan branch longer than about 50 um. With about 10 fF on the output,
+       sdfrtp_1 and buf_4 take 0.811 + 0.332 = 1.14 ns at ss, which leaves
+       about 0.63 ns at a 2.206 ns leaf. The table is redone with the
+       measured arrival and the real output load. Scan order and buffers
+       do not change the functional logic, so the equivalence check is
+       unaffected, and the scan shift simulation runs on the new chains.
+     - sign-off's slack group on the grade (kick outputs at ss); sign-off's
+       clocks group (port-register window)
+     - open
+   * - G-6
+     - Run 26 leaves eight register paths at -0.270 ns (TNS -0.598 ns), and
+       the plan gives the whole gap to the physical repair, on a netlist
+       mapped for least delay without the period, with no named lever and
+       no margin for the difference between the flow's parasitics and
+       sign-off's. The repair left these paths alone at 13.333 ns, where
+       they had about +0.56 ns. The logic after the select takes about
+       9.5 ns in 21 to 24 stages already mapped for least delay, where
+       sizing recovers a few tenths of a nanosecond, about the size of the
+       gap. The large term is the plane select, about 2.6 ns from the clock
+       to the first gate, against about 1.4 ns for a copy register at the
+       centre of its loads driving a buf_8 and four buf_4 into 32 select
+       pins (Liberty at ss, x 1.05).
+     - medium
+     - The plan names the lever. Each plane copy (``plane_s7`` of each FIR
+       tap, the plane copy of each vector-sum lane) is placed by plan at
+       the centre of its selects, its net is rebuilt as a timing-driven
+       buffer tree before the setup repair, and the repair keeps about
+       0.1 ns of setup margin on the flow's extraction. Placement, buffers
+       and sizing keep every register and the logic function, so the
+       equivalence check against the frozen RTL stays combinational.
+       Retiming or duplicated registers would need a sequential proof and
+       are not needed for 0.27 ns.
+     - sign-off's slack group on the grade (register to register at ss);
+       the flow's timing report after the clock tree
+     - open
+   * - G-7
+     - The block's 1% is taken at 1.80 V (18 mV) because sign-off's ir
+       group reports against its typical corner. The requirements give the
+       3% among the targets at ss, 1.60 V, where the block's 1% is 16 mV,
+       and C-5 (shown) took 16 mV. The compact's Power grid now mixes the
+       two, with rail currents at 1.60 V (160 mW, 100 mA) and percentages
+       of 1.80 V. A grade at 17 mV passes the locked limit but takes 1.06%
+       of 1.60 V, and the compact's own 0.95% at 75 MHz (17.1 mV) is
+       already over 16 mV.
+     - medium
+     - The block's share is stated as 16 mV, 0.89% on the ir group's
+       1.80 V scale, and the grade is held to it, by a tighter locked limit
+       or by a pending entry until the figure is met. The halo
+       feeds leave about 9 mV beside the flush SRAMs and about 13 mV in the
+       centre column's halo bands by this review's estimate, inside 16 mV.
+     - sign-off's ir group on the grade, worst node in mV against 16 mV
+     - open
+   * - G-8
+     - The grade gives exactly 40.000 M slots/s and meets its throughput
+       goal with no margin, but a ring's bunch clock follows its RF. A
+       nominal 25 ns spacing taken from a 400.8 MHz RF is a 40.08 MHz
+       bunch clock (clk_core 80.16 MHz, 12.475 ns), outside the grade. The
+       plan names the spacing, not the highest bunch frequency that the
+       grade serves.
+     - low
+     - The specification and the integration notes state the grade's range
+       (bunch clock at most 40.000 MHz, clk_core at most 80.000 MHz, over
+       the ring's whole RF range). A ring above it needs the grade signed
+       off at its own period, with the register band of G-6 0.025 ns
+       tighter.
+     - the grade's throughput goal at the period that the top level gives
+       (integration notes, clocks)
+     - open
+   * - G-9
+     - The table of the compact's layout at 12.5 ns gives the SRAM read
+       capture and SRAM inputs (+4.862 and +3.532 ns, "not at risk") and
+       the SRAMs' 40.00 mW as measured figures, though they rest on the
+       SRAM's typical-only view, and the requirements want such figures
+       marked as estimates. The capture tolerates a read of about 5.3 ns
+       after the falling edge, about ten times the view's 0.53 ns, and
+       that is what "not at risk" rests on.
+     - low
+     - The SRAM figures of the grade are marked as estimates on the
+       typical-only view, with the read time that the capture tolerates.
+     - the grade's run record and the README's table of targets
+     - open
+
+Cases worked through that passed: the budget table (55%, 45% and 65% of 12.5
+ns with the 0.4 ns uncertainty give 5.225, 6.475 and 3.975 ns, with 12.100 ns
+register to register and 19.600 ns in scan shift), the latency (15 cycles,
+187.5 ns) and the throughput (the workload's 2.000 cycles per slot give 1000
+/ (12.5 x 2.000) = 40.0 exactly, as tight as the compact's 37.501 against
+37.5). The port-register window is 0.5 ns, since 3% of 12.5 ns is 0.375 ns,
+so with the compact's mean of 2.554 ns it runs from 2.054 to 3.054 ns and
+holds the ordinary leaves up to 2.862 ns. The Liberty figures in the kick
+table are right for their stated loads (sdfrtp_4 0.948 ns falling into 7.5 fF
+at 0.17 ns clock slew, buf_4 0.296 ns), and the ``kick_plane`` and
+``kick_valid`` registers (sdfrtp_4 into about 7.5 fF) keep about 0.45 ns at a
+2.206 ns leaf. For the SRAM read capture, the falling edge comes 6.25 ns
+after the rising one, the read data 0.44 ns later (0.401 ns into 5 fF x 1.10,
+0.58 ns at the 27.6 fF limit), and the capture register's setup is 0.27 to
+0.69 ns at ss, which leaves about 4.9 ns after the 0.4 ns uncertainty and
+before clock skew (run 26: +4.862 ns). The SRAM inputs have 12.1 - 0.103 x
+1.10 = 11.99 ns, and the macro's minimum pulse width (0.978 ns) and period
+(1.956 ns) are far inside. Every same-edge hold check is independent of the
+period, the SRAM's half-cycle read keeps about 6.6 ns of hold margin, and the
+minimum input delays stay 0 ns. The pickups need about 1.2 ns at ff (1.091 ns
+x 1.05 capture, -0.058 ns hold, 0.05 ns uncertainty, early derate), which
+three or four delay cells and the input buffer give at about 4.0 to 5.2 ns at
+ss, against a setup bound of 5.225 + 1.85 - 0.71 = 6.37 ns (turn marker 7.62
+ns, interlock inputs about 5.1 ns against 4.0 ns of padding). The crossing
+bound of 12 ns lies below the 12.5 ns period, and every qualified word waits
+at least two clk_core periods of synchronizer before it is used. The drop
+arithmetic is right (146 nA/um x 0.26 ohm/um x 680^2 / 2 = 8.8 mV and / 8 =
+2.2 mV, 0.12 mV at 81 um, and the met5 strap's 23.0 ohm). No band is missed,
+since the eight bands listed are the eight spine-facing edges of the SRAMs
+flush with a core edge, the north row's top is the core's top, and the strip
+under the south row keeps rows only in the channels' mouths. The 146 nA/um
+comes from 88 mW that included the SRAMs' Liberty power and is about twice
+the cells' average at 80 MHz (49.6 mW, about 83 nA/um a rail), but run 26's
+18.3 mV fits about 8 mV on the met5 strap at the west channel and 10 mV on
+the one-ended rail, so it is close to the current in the read-data band. With
+the feeds, a flush band's rail is fed beside the supply pins at one end and
+at the channel at the other (about 8 to 9 mV), and a centre-column band, fed
+at both channels about 940 um apart, takes about 8.5 mV on met5 and 4.2 mV on
+the rail, about 13 mV, and is then the worst node. The locked limits match
+the section: clk_core at 12.5 ns, 1.0% per rail, throughput at least 40.0,
+latency at most 16, the compact's die (4.469 mm2, inside 4.46 to 4.48 mm2),
+and the port patterns and modes of the budget table.
