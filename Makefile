@@ -94,6 +94,7 @@ $(BUILD)/synth.v: $(STAMPS)/synth.hash
 $(STAMPS)/floorplan.hash: $(BUILD)/synth.v FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(BUILD)/synth.v $(SRAM_VIEWS) $(FLOW_TCL) \
 		flow/lib/link.tcl flow/lib/floorplan.tcl flow/lib/pdn.tcl flow/lib/scan.tcl flow/lib/regions.tcl \
+		flow/lib/macros.tcl \
 		flow/$(BLOCK)/floorplan.tcl scripts/utilization.py
 
 $(BUILD)/floorplan.odb: $(STAMPS)/floorplan.hash

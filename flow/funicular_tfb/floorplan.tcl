@@ -39,21 +39,6 @@ if {$south_band < 150.0} {
     fail "south band is only [format %.1f $south_band] um tall; the floorplan must change"
 }
 
-# SRAM instances by unit
-proc sram_of {unit_pattern} {
-    set found {}
-    foreach inst [$::block getInsts] {
-        set name [$inst getName]
-        if {[[$inst getMaster] getName] eq $::sram_master && [string match $unit_pattern $name]} {
-            lappend found $inst
-        }
-    }
-    if {[llength $found] != 1} {
-        fail "expected one SRAM matching $unit_pattern, found [llength $found]"
-    }
-    return [lindex $found 0]
-}
-
 # Pins face the spine: the north row uses R0 and MY, the south row R180 and MX.
 set placements [list \
     u_dl0.*       $dl0_x  $north_y MY \
@@ -75,22 +60,7 @@ foreach inst [instances_of_master $::sram_master] {
 if {[lsearch -glob $sram_names "u_fir.*hist*5*"] >= 0} {
     lappend placements u_fir.*hist*5* $fir2_x $notch_y R0
 }
-set placed_srams 0
-foreach {pattern x y orientation} $placements {
-    set inst [sram_of $pattern]
-    $inst setOrient $orientation
-    $inst setLocation [dbu $x] [dbu $y]
-
-    # the turned outline's lower-left corner goes on the target
-    set box [$inst getBBox]
-    $inst setLocation [expr {2 * [dbu $x] - [$box xMin]}] [expr {2 * [dbu $y] - [$box yMin]}]
-    $inst setPlacementStatus FIRM
-    incr placed_srams
-}
-set sram_count [llength [instances_of_master $::sram_master]]
-if {$placed_srams != $sram_count} {
-    fail "placed $placed_srams SRAMs of $sram_count"
-}
+place_srams $placements
 puts "floorplan: corridor [format %.1f $corridor_width] um, spine [format %.1f [expr {$north_y - $south_top}]] um, south band [format %.1f $south_band] um"
 
 # pins

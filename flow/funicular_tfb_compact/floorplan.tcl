@@ -51,21 +51,6 @@ if {$north_spine < $spine_min || $south_spine < $spine_min} {
     fail "spines of [format %.1f $south_spine] and [format %.1f $north_spine] um; the floorplan must change"
 }
 
-# SRAM instances by unit
-proc sram_of {unit_pattern} {
-    set found {}
-    foreach inst [$::block getInsts] {
-        set name [$inst getName]
-        if {[[$inst getMaster] getName] eq $::sram_master && [string match $unit_pattern $name]} {
-            lappend found $inst
-        }
-    }
-    if {[llength $found] != 1} {
-        fail "expected one SRAM matching $unit_pattern, found [llength $found]"
-    }
-    return [lindex $found 0]
-}
-
 # The delay lines face the south spine from the west and centre columns,
 # with NOTCH at its east end; the FIR histories face the north spine in the
 # order of the history chain, ending by the kick stage's corner. Port-0 data
@@ -83,22 +68,7 @@ set placements [list \
     u_fir.*hist*3*  $centre_x $north_y  R0 \
     u_fir.*hist*4*  $west_x   $north_y  MY \
 ]
-set placed_srams 0
-foreach {pattern x y orientation} $placements {
-    set inst [sram_of $pattern]
-    $inst setOrient $orientation
-    $inst setLocation [dbu $x] [dbu $y]
-
-    # the turned outline's lower-left corner goes on the target
-    set box [$inst getBBox]
-    $inst setLocation [expr {2 * [dbu $x] - [$box xMin]}] [expr {2 * [dbu $y] - [$box yMin]}]
-    $inst setPlacementStatus FIRM
-    incr placed_srams
-}
-set sram_count [llength [instances_of_master $::sram_master]]
-if {$placed_srams != $sram_count} {
-    fail "placed $placed_srams SRAMs of $sram_count"
-}
+place_srams $placements
 puts "floorplan: channels [format %.1f $west_channel] and [format %.1f $east_channel] um,\
     spines [format %.1f $south_spine] and [format %.1f $north_spine] um"
 

@@ -1,6 +1,7 @@
 source flow/lib/common.tcl
 source flow/lib/scan.tcl
 source flow/lib/regions.tcl
+source flow/lib/macros.tcl
 source $::build_dir/core.tcl
 
 read_db $::build_dir/netlist.odb
