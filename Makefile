@@ -233,18 +233,25 @@ $(BUILD)/final.gds: $(STAMPS)/gds.hash
 
 # Every configuration from its sources: the base to GDS with its whole
 # sign-off run and project checks, then the ECO on the base's final database
-# with its own; the compact derivative, which shares nothing built with them,
-# runs beside the two in a make of its own with its log in its build folder.
-# Each runs whatever the others' verdicts, and the target fails if any fails.
+# with its own; beside them, the compact derivative and then the 80 MHz grade,
+# which share nothing built with the revisions, each in a make of its own with
+# its log in its build folder. The two chains take about the same time at 8
+# threads each. Each configuration runs whatever the others' verdicts, and the
+# target fails if any fails.
+DERIVATIVES_STATUS := build/signoff-derivatives.status
 signoff:
-	mkdir -p $(COMPACT_BUILD)/logs
-	$(MAKE) compact-signoff > $(COMPACT_BUILD)/logs/make_signoff.log 2>&1 & compact_job=$$!; \
+	mkdir -p $(COMPACT_BUILD)/logs $(GRADE80_BUILD)/logs
+	rm -f $(DERIVATIVES_STATUS)
+	{ $(MAKE) compact-signoff > $(COMPACT_BUILD)/logs/make_signoff.log 2>&1; compact=$$?; \
+		$(MAKE) grade80-signoff > $(GRADE80_BUILD)/logs/make_signoff.log 2>&1; grade=$$?; \
+		echo "$$compact $$grade" > $(DERIVATIVES_STATUS); } & derivatives_job=$$!; \
 		$(MAKE) signoff-base; base=$$?; \
 		$(MAKE) eco-signoff; eco=$$?; \
-		wait $$compact_job; compact=$$?; \
-		cat $(COMPACT_BUILD)/logs/make_signoff.log; \
-		echo "make signoff: base exit $$base, ECO exit $$eco, compact exit $$compact"; \
-		test $$base -eq 0 && test $$eco -eq 0 && test $$compact -eq 0
+		wait $$derivatives_job; \
+		read compact grade < $(DERIVATIVES_STATUS); \
+		cat $(COMPACT_BUILD)/logs/make_signoff.log $(GRADE80_BUILD)/logs/make_signoff.log; \
+		echo "make signoff: base exit $$base, ECO exit $$eco, compact exit $$compact, grade80 exit $$grade"; \
+		test $$base -eq 0 && test $$eco -eq 0 && test $$compact -eq 0 && test $$grade -eq 0
 
 # the whole sign-off run on the base's final layout
 SIGNOFF_OUT ?= build/signoff-full
@@ -343,7 +350,7 @@ register-groups: $(BUILD)/final.odb
 scan-flush: $(BUILD)/final.odb
 	$(PYTHON) scripts/scan_flush.py --netlist $(BUILD)/final.v --chains $(REPORTS)/scan_chains.txt --out $(BUILD)/scan_flush
 
-# hand-off views of both revisions and the compact derivative, each from its
+# hand-off views of both revisions, the compact derivative and the grade, each from its
 # final database, GDS and netlist
 # Every OpenROAD session writes one view; each Liberty view has one corner
 # loaded, so that the fast view carries the fast clock-to-output. The ECO
@@ -354,6 +361,7 @@ handoff:
 	$(MAKE) handoff-revision REVISION=eco HANDOFF_SOURCE=$(ECO_BUILD) \
 		HANDOFF_FUNC_SDC=constraints/$(DESIGN)_eco_func.sdc HANDOFF_SHIFT_SDC=constraints/$(DESIGN)_eco_shift.sdc
 	$(MAKE) compact-handoff
+	$(MAKE) grade80-handoff
 
 REVISION ?= base
 HANDOFF_SOURCE ?= $(BUILD)
@@ -430,20 +438,23 @@ include make/compact.mk
 include make/grade_study.mk
 include make/grade80.mk
 
-# The release bars on both revisions and the compact derivative, each in a run
-# of its own after the recorded one (make signoff SIGNOFF_ARGS=--record), since
-# a release compares its figures with the record. The three share no output
-# and run side by side; the target fails unless all three give SIGNOFF PASS.
+# The release bars on both revisions, the compact derivative and the 80 MHz
+# grade, each in a run of its own after the recorded one (make signoff
+# SIGNOFF_ARGS=--record), since a release compares its figures with the
+# record. The four share no output and run side by side; the target fails
+# unless all four give SIGNOFF PASS.
 .PHONY: release
 release: $(BUILD)/final.gds $(ECO_BUILD)/final.gds
-	mkdir -p $(LOGS) $(ECO_LOGS) $(COMPACT_BUILD)/logs
+	mkdir -p $(LOGS) $(ECO_LOGS) $(COMPACT_BUILD)/logs $(GRADE80_BUILD)/logs
 	signoff run signoff/$(DESIGN).toml --release --out build/signoff-release > $(LOGS)/release.log 2>&1 & \
 		base_job=$$!; \
 		signoff run signoff/$(DESIGN)_eco.toml -D base=$(ECO_BASE) -D eco=$(ECO_BUILD) --release \
 			--out build/signoff-eco-release > $(ECO_LOGS)/release.log 2>&1 & \
 		eco_job=$$!; \
+		$(MAKE) grade80-release > $(GRADE80_BUILD)/logs/make_release.log 2>&1 & \
+		grade_job=$$!; \
 		$(MAKE) compact-release; compact=$$?; \
-		wait $$base_job; base=$$?; wait $$eco_job; eco=$$?; \
-		tail -n 1 $(LOGS)/release.log $(ECO_LOGS)/release.log; \
-		echo "make release: base exit $$base, ECO exit $$eco, compact exit $$compact"; \
-		test $$base -eq 0 && test $$eco -eq 0 && test $$compact -eq 0
+		wait $$base_job; base=$$?; wait $$eco_job; eco=$$?; wait $$grade_job; grade=$$?; \
+		tail -n 1 $(LOGS)/release.log $(ECO_LOGS)/release.log $(GRADE80_BUILD)/logs/release.log; \
+		echo "make release: base exit $$base, ECO exit $$eco, compact exit $$compact, grade80 exit $$grade"; \
+		test $$base -eq 0 && test $$eco -eq 0 && test $$compact -eq 0 && test $$grade -eq 0

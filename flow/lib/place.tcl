@@ -35,11 +35,23 @@ global_placement -skip_io -density $::place_density
 # beside their pins, before the chains are ordered by location
 set planned [place_shadow_registers $::shadow_register_patterns]
 set planned [concat $planned [place_sram_ties $::sram_tie_pins $::sram_tie_gap]]
+
+# A block may place its port registers and the kick stage's last rank before
+# the chains are ordered, so that each port register's scan successor is a
+# neighbour under the same pins rather than a flop far from the register's
+# output, whose wire the port path would then drive.
+set ports_first [expr {[info exists ::port_registers_before_chains] && $::port_registers_before_chains}]
+if {$ports_first} {
+    set planned [concat $planned [place_port_registers $::port_register_ports $::port_register_inset]]
+    set planned [concat $planned [place_eco_rank {*}$::eco_rank_units $::eco_zone_x $::eco_rank_depth]]
+}
 stitch_scan_chains $::scan_chains $::report_dir/scan_chains.txt
 
 # registers placed by plan, held while the rest is placed around them
-set planned [concat $planned [place_port_registers $::port_register_ports $::port_register_inset]]
-set planned [concat $planned [place_eco_rank {*}$::eco_rank_units $::eco_zone_x $::eco_rank_depth]]
+if {!$ports_first} {
+    set planned [concat $planned [place_port_registers $::port_register_ports $::port_register_inset]]
+    set planned [concat $planned [place_eco_rank {*}$::eco_rank_units $::eco_zone_x $::eco_rank_depth]]
+}
 set planned [concat $planned $captures]
 report_planned_registers $planned $::report_dir/planned_registers.txt
 
