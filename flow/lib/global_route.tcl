@@ -22,6 +22,11 @@ foreach {layer adjustment} $::route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# a block folder's route.tcl may hold back tracks in regions of its own
+if {[llength [info procs block_route_adjustments]] > 0} {
+    block_route_adjustments
+}
+
 # cell rows over SRAM top edges, cleared again (add_sram_top_strips in the
 # regions library); the placement and clock stages keep them clear too
 set block [ord::get_db_block]
