@@ -125,7 +125,7 @@ $(REPORTS)/floorplan_checks.txt: $(BUILD)/floorplan.odb scripts/utilization.py s
 $(STAMPS)/place.hash: $(REPORTS)/floorplan_checks.txt FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(BUILD)/floorplan.odb $(SRAM_VIEWS) $(FLOW_TCL) \
 		flow/lib/place.tcl flow/lib/scan.tcl flow/lib/registers.tcl flow/lib/regions.tcl flow/lib/report.tcl \
-		$(wildcard flow/$(BLOCK)/place.tcl) $(FUNC_SDC) $(SHIFT_SDC)
+		$(FUNC_SDC) $(SHIFT_SDC)
 
 $(BUILD)/placed.odb: $(STAMPS)/place.hash
 	$(call openroad_stage,place,flow/lib/place.tcl)

@@ -2,9 +2,6 @@ source flow/lib/common.tcl
 source flow/lib/scan.tcl
 source flow/lib/registers.tcl
 source flow/lib/regions.tcl
-if {[file exists $::block_dir/place.tcl]} {
-    source $::block_dir/place.tcl
-}
 
 load_stage floorplan
 read_sdc $::func_sdc
@@ -34,16 +31,9 @@ set strips [add_sram_top_strips]
 log_step "global placement without ports"
 global_placement -skip_io -density $::place_density
 
-# a block folder's place.tcl may place registers by its own plan here, ahead
-# of the shadow registers that follow their active registers
-set planned {}
-if {[llength [info procs block_place_plan]] > 0} {
-    set planned [block_place_plan]
-}
-
 # shadow registers beside their active registers, and the SRAMs' tie cells
 # beside their pins, before the chains are ordered by location
-set planned [concat $planned [place_shadow_registers $::shadow_register_patterns]]
+set planned [place_shadow_registers $::shadow_register_patterns]
 set planned [concat $planned [place_sram_ties $::sram_tie_pins $::sram_tie_gap]]
 
 # A block may place its port registers and the kick stage's last rank before
