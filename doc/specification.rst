@@ -1432,6 +1432,10 @@ inside each share.
 
 Throughput is 1000 / (12.5 x 2) = 40.0 M slots/s, the specification's
 minimum exactly; the latency stays 15 clk_core cycles (at most 16), 187.5 ns.
+The grade therefore serves a bunch clock of at most 40.000 MHz, with
+clk_core at most 80.000 MHz. A ring whose nominal 25 ns spacing comes from
+an RF that gives a faster bunch clock (40.08 MHz from 400.8 MHz, for
+example) is outside the grade's range (review G-8).
 Every crossing keeps its 12 ns bound (section Clock-domain crossing bound),
 below the 12.5 ns period.
 
@@ -1489,8 +1493,10 @@ max(3% of the period, 0.5 ns) = 0.5 ns of the clock's mean arrival, so with
 the compact's mean of 2.554 ns the kick leaves may arrive no earlier than
 2.054 ns; they arrived at 2.144 to 2.206 ns on the compact's layout (run 26).
 
-The kick outputs at 65% leave 3.975 ns. For the slowest port register,
-sdfrtp_4, as in the compact's derivation:
+The kick outputs at 65% leave 3.975 ns. The leaf arrivals below are those
+measured on the compact's layout (run 26), which already carry the leaves'
+registers, and the port register drives only its output buffer and a scan
+successor beside it:
 
 .. list-table::
    :header-rows: 1
@@ -1501,28 +1507,31 @@ sdfrtp_4, as in the compact's derivation:
    * - 35% of 12.5 ns less the setup uncertainty
      - 3.975
      - 
-   * - eco leaf arrival at ss
-     - -2.200
-     - run 26, 2.144 to 2.206 ns on the compact's layout
-   * - leaf delay added by 22 registers
-     - -0.111
-     - Liberty, as the compact
-   * - clock-to-out, falling Q into 7.5 fF, at the leaf's 0.17 ns slew
-     - -0.995
-     - Liberty, 0.948 ns x 1.05
+   * - eco leaf arrival at ss, with its registers
+     - -2.206
+     - run 26, the latest kick leaf on the compact's layout
+   * - clock-to-out of an sdfrtp_1 into about 10 fF (buffer input and a
+       neighbouring scan successor)
+     - -0.811
+     - Liberty, x 1.05
    * - output buffer (buf_4) into the 20 fF pin load
-     - -0.311
-     - Liberty, 0.296 ns x 1.05
-   * - left for the wires and the register's own output load
-     - 0.358
+     - -0.332
+     - Liberty, x 1.05
+   * - left for the wires from register to buffer to pin
+     - 0.626
      - 
 
-Earlier leaves give at most 0.09 ns (to the window's floor). The output stage
-is the lever: a port register whose scan successor lies far away drives that
-wire too; the worst on the compact's layout, an sdfrtp_1 with 49 fF toward a
-successor 267 um away, took 1.135 ns from clock to output, and the kick
-outputs kept +0.168 ns at 12.5 ns. The grade's port registers are sized by
-the repair against the 12.5 ns constraints.
+A port register whose scan successor lies far away drives that wire too.
+On the compact's layout the worst one drove 49 fF toward a successor 267 um
+away, which took 1.130 ns from clock to output and slowed its buffer to
+0.506 ns, and the kick outputs kept +0.168 ns at 12.5 ns (review G-5). The
+chains are ordered by location after the first placement, and in the
+compact the port registers were placed under their pins only after that,
+so their successors were wherever the first placement had put them. The
+grade places its port registers and the kick stage's last rank before the
+chains are ordered, so that each successor is a neighbour under the same
+pins. Earlier leaves give at most 0.15 ns, down to the window's floor of
+2.054 ns.
 
 What the compact's layout gave at 12.5 ns
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1552,7 +1561,8 @@ Measured on the compact's routed layout with sign-off's parasitics at a
      - 
    * - SRAM read capture and SRAM inputs
      - +4.862 and +3.532 ns
-     - not at risk
+     - not at risk; estimates, since the SRAM's only view is typical,
+       derated by 10%
    * - AHB-Lite
      - +1.681 ns
      - clk_fabric, unchanged
@@ -1564,8 +1574,8 @@ Measured on the compact's routed layout with sign-off's parasitics at a
      - unchanged by the period
    * - power, typical
      - 161.61 mW
-     - standard cells 49.61 mW, SRAMs' Liberty 40.00 mW, 9 x 8 mW
-       at the drop analysis
+     - standard cells 49.61 mW; the SRAMs' 40.00 mW is an estimate from
+       their typical-only Liberty; 9 x 8 mW at the drop analysis
    * - static drop, vccd1 and vssd1
      - 1.0146% and 0.643%
      - the row under ``u_dl0`` (above)

@@ -128,13 +128,17 @@ its SRAM macros.
     make eco              # the ECO revision on the base's final database (build/eco)
     make compact-gds      # the compact derivative to GDS (build/compact); compact-place,
                           # compact-early and the other stages likewise
+    make grade80-gds      # the 80 MHz grade to GDS (build/grade80); grade80-place,
+                          # grade80-early and the other stages likewise
+    make grade80-function # signoff on the grade: lock, design, bench (12.5 ns), coverage, mutants
+    make grade80-files    # the grade's design file and 12.5 ns constraints against their generator
     make signoff          # every configuration: the base to GDS, its whole sign-off run and
                           # project scripts, then the ECO, its run and scripts, and beside them
-                          # the compact from its sources with its run and scripts; fails unless
-                          # all three give SIGNOFF PASS and every script passes
-                          # (SIGNOFF_ARGS=--record to record)
-    make release          # the release bars on all three, side by side, after a recorded make signoff
-    make handoff          # the views of both revisions and the compact under build/handoff/
+                          # the compact and then the grade from their sources with their runs
+                          # and scripts; fails unless all four give SIGNOFF PASS and every
+                          # script passes (SIGNOFF_ARGS=--record to record)
+    make release          # the release bars on all four, side by side, after a recorded make signoff
+    make handoff          # the views of both revisions, the compact and the grade under build/handoff/
 
 `make signoff` runs the base to GDS, its sign-off run and scripts, then the
 ECO and its run and scripts, and beside them the compact from its sources
