@@ -56,3 +56,14 @@ grade80-files:
 grade80-function:
 	signoff run signoff/$(GRADE80).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
 		--out build/signoff-grade80-function
+
+# The grade's power and static drop at the slow corner (1.60 V), where the
+# specification states its targets, beside sign-off's typical-corner figures
+# (review G-7): sign-off's power and ir groups on a scratch copy of the
+# configuration with [power] corner set, on the grade's final layout.
+GRADE80_POWER_SS := build/grade80-power-ss
+.PHONY: grade80-power-ss
+grade80-power-ss: $(GRADE80_BUILD)/final.gds
+	$(PYTHON) scripts/power_corner_config.py --config signoff/$(GRADE80).toml --corner ss_100C_1v60 \
+		--out $(GRADE80_POWER_SS)
+	signoff run $(GRADE80_POWER_SS)/$(GRADE80).toml --only power,ir -j 4 --out build/signoff-grade80-power-ss
