@@ -289,6 +289,58 @@ foreach sram [instances_of_master $::sram_master] {
     }
 }
 
+# Nets that the router took far round
+# A block may set route_detour_ratio: a signal net routed longer than that
+# many times its pins' half perimeter, and longer than route_detour_min um,
+# loses its wires like the SRAM read nets above. The repair buffers by the
+# placement's estimate of a net, so it never saw such a detour: in the grade
+# two FINE_DELAY shadow nets routed 2,671 and 2,274 um between pins about
+# 570 um apart, and their far pins' slew reached 1.60 ns at ss (run 27).
+proc pins_half_perimeter {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        lappend xs [$box xMin] [$box xMax]
+        lappend ys [$box yMin] [$box yMax]
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend xs [$box xMin] [$box xMax]
+        lappend ys [$box yMin] [$box yMax]
+    }
+    if {[llength $xs] < 4} {
+        return 0.0
+    }
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    return [microns [expr {$width + $height}]]
+}
+
+set net_detours 0
+if {[info exists ::route_detour_ratio]} {
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            continue
+        }
+        set length [routed_length $wire]
+        if {$length <= $::route_detour_min} {
+            continue
+        }
+        set span [pins_half_perimeter $net]
+        if {$length > $::route_detour_ratio * $span} {
+            puts "detour: [$net getName] routed [format %.1f $length] um between pins\
+                [format %.1f $span] um apart, wires removed"
+            odb::dbWire_destroy $wire
+            incr net_detours
+        }
+    }
+}
+
 set added 0
 set resized 0
 foreach inst [$block getInsts] {
@@ -300,6 +352,9 @@ foreach inst [$block getInsts] {
     }
 }
 puts "repair: $added cells added, $resized resized, $touched nets to route again ($new_nets new), $detours SRAM read nets rerouted"
+if {[info exists ::route_detour_ratio]} {
+    puts "repair: $net_detours nets routed over $::route_detour_ratio times their pins' half perimeter rerouted"
+}
 
 # reports on estimates for the touched nets, before they are routed
 set_case_analysis 0 $test_ports
