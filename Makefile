@@ -233,7 +233,7 @@ $(BUILD)/final.gds: $(STAMPS)/gds.hash
 
 # Every configuration from its sources: the base to GDS with its whole
 # sign-off run and project checks, then the ECO on the base's final database
-# with its own; beside them, the compact derivative and then the 80 MHz grade,
+# with its own; beside them, the 80 MHz grade and then the compact derivative,
 # which share nothing built with the revisions, each in a make of its own with
 # its log in its build folder. The two chains take about the same time at 8
 # threads each. Each configuration runs whatever the others' verdicts, and the
@@ -242,8 +242,8 @@ DERIVATIVES_STATUS := build/signoff-derivatives.status
 signoff:
 	mkdir -p $(COMPACT_BUILD)/logs $(GRADE80_BUILD)/logs
 	rm -f $(DERIVATIVES_STATUS)
-	{ $(MAKE) compact-signoff > $(COMPACT_BUILD)/logs/make_signoff.log 2>&1; compact=$$?; \
-		$(MAKE) grade80-signoff > $(GRADE80_BUILD)/logs/make_signoff.log 2>&1; grade=$$?; \
+	{ $(MAKE) grade80-signoff > $(GRADE80_BUILD)/logs/make_signoff.log 2>&1; grade=$$?; \
+		$(MAKE) compact-signoff > $(COMPACT_BUILD)/logs/make_signoff.log 2>&1; compact=$$?; \
 		echo "$$compact $$grade" > $(DERIVATIVES_STATUS); } & derivatives_job=$$!; \
 		$(MAKE) signoff-base; base=$$?; \
 		$(MAKE) eco-signoff; eco=$$?; \

@@ -134,7 +134,7 @@ its SRAM macros.
     make grade80-files    # the grade's design file and 12.5 ns constraints against their generator
     make signoff          # every configuration: the base to GDS, its whole sign-off run and
                           # project scripts, then the ECO, its run and scripts, and beside them
-                          # the compact and then the grade from their sources with their runs
+                          # the grade and then the compact from their sources with their runs
                           # and scripts; fails unless all four give SIGNOFF PASS and every
                           # script passes (SIGNOFF_ARGS=--record to record)
     make release          # the release bars on all four, side by side, after a recorded make signoff
