@@ -434,6 +434,7 @@ $(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF)/$(DESIGN).%.spef $(HANDOFF_WORK)/timing_m
 
 # the ECO revision: its stages, sign-off run and project checks
 include make/eco.mk
+include make/derivative.mk
 include make/compact.mk
 include make/grade_study.mk
 include make/grade80.mk

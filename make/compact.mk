@@ -17,25 +17,8 @@ COMPACT_SETTINGS := BUILD=$(COMPACT_BUILD) CONFIG=$(COMPACT) BLOCK=$(COMPACT) \
 	PROJECT_CHECKS="utilization-final clock-report sram-nets pin-edges scan-flush register-groups" \
 	PIN_EDGE_ARGS="--order flow/$(DESIGN)/eco_pin_order.txt --zone-x $(COMPACT_ZONE_X)"
 
-# compact-STAGE runs the base's STAGE target on the compact
-COMPACT_STAGES := synth floorplan place early cts global_route route repair antenna closure final gds
-.PHONY: $(addprefix compact-,$(COMPACT_STAGES)) compact-signoff compact-project-checks compact-release
-$(addprefix compact-,$(COMPACT_STAGES)):
-	$(MAKE) $(patsubst compact-%,%,$@) $(COMPACT_SETTINGS)
-
-# the whole sign-off run and the compact's project checks, as for the base
-compact-signoff:
-	$(MAKE) signoff-base $(COMPACT_SETTINGS)
-
-compact-project-checks:
-	$(MAKE) -k project-checks $(COMPACT_SETTINGS) SIGNOFF_SPEF=$(COMPACT_SIGNOFF_OUT)/parasitics
-
-# the release bars, in a run of their own after the recorded one
-compact-release:
-	mkdir -p $(COMPACT_BUILD)/logs
-	signoff run signoff/$(COMPACT).toml --release --out build/signoff-compact-release \
-		> $(COMPACT_BUILD)/logs/release.log 2>&1; \
-		status=$$?; tail -n 1 $(COMPACT_BUILD)/logs/release.log; exit $$status
+# stage targets, sign-off run, project checks and release bars
+$(eval $(call derivative_rules,compact,COMPACT))
 
 # hand-off views, from the compact's final database, GDS and netlist
 .PHONY: compact-handoff

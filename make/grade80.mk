@@ -19,25 +19,8 @@ GRADE80_SETTINGS := BUILD=$(GRADE80_BUILD) CONFIG=$(GRADE80) BLOCK=$(GRADE80) \
 	PROJECT_CHECKS="utilization-final clock-report sram-nets pin-edges scan-flush register-groups" \
 	PIN_EDGE_ARGS="--order flow/$(DESIGN)/eco_pin_order.txt --zone-x $(COMPACT_ZONE_X)"
 
-# grade80-STAGE runs the base's STAGE target on the grade
-GRADE80_STAGES := synth floorplan place early cts global_route route repair antenna closure final gds
-.PHONY: $(addprefix grade80-,$(GRADE80_STAGES)) grade80-signoff grade80-project-checks grade80-release
-$(addprefix grade80-,$(GRADE80_STAGES)):
-	$(MAKE) $(patsubst grade80-%,%,$@) $(GRADE80_SETTINGS)
-
-# the whole sign-off run and the grade's project checks, as for the compact
-grade80-signoff:
-	$(MAKE) signoff-base $(GRADE80_SETTINGS)
-
-grade80-project-checks:
-	$(MAKE) -k project-checks $(GRADE80_SETTINGS) SIGNOFF_SPEF=$(GRADE80_SIGNOFF_OUT)/parasitics
-
-# the release bars, in a run of their own after the recorded one
-grade80-release:
-	mkdir -p $(GRADE80_BUILD)/logs
-	signoff run signoff/$(GRADE80).toml --release --out build/signoff-grade80-release \
-		> $(GRADE80_BUILD)/logs/release.log 2>&1; \
-		status=$$?; tail -n 1 $(GRADE80_BUILD)/logs/release.log; exit $$status
+# stage targets, sign-off run, project checks and release bars
+$(eval $(call derivative_rules,grade80,GRADE80))
 
 # hand-off views, from the grade's final database, GDS and netlist
 .PHONY: grade80-handoff
