@@ -38,3 +38,5 @@ run,commit,stage,fir_taps,cells_synth,setup_wns_ns,setup_tns_ns,hold_wns_ns,over
 24-compact-first-sign-off,8ffae07/8848529,GDS and whole sign-off run (compact; not recorded),5,43491,0.459,0.000,0.085,0,0,66.25,29 groups pass; record failed (no row yet); scan flush failed on its own depth bound (fixed in 55393b1); IR 0.95% vccd1; wire 1.97 m
 25-release-1.1,55393b1,make signoff --record: base and ECO on databases reproduced from a clean clone; compact from an empty folder; all three recorded and released,5,43491,0.459,0.000,0.085,0,0,66.25,base SIGNOFF PASS (29 groups) and ECO (30) with run 22's figures unchanged; compact SIGNOFF PASS (29 groups) with every project script passing; compact layout byte for byte run 24's
 26-grade-study,1f9bb55/09c47d2,compact routed layout (run 25) timed at a 12.5 ns clk_core period; vectors per period,5,43491,-0.270,-0.598,0.085,,,66.25,estimate for the 80 MHz grade (not a sign-off): 8 failing register endpoints in u_fir and u_vs; kick outputs +0.168 ns; power 161.61 mW; vccd1 drop 1.015%; every bench run passes at 12.5 and 13.333 ns
+27a-grade80-first-build,d697683,GDS and whole sign-off run (grade80; not recorded),5,43491,0.355,0.000,0.088,0,0,66.29,SIGNOFF FAIL: electrical (two detoured FINE_DELAY shadow nets at 1.604 and 1.076 ns slew at ss) and record (no row yet); every other group and every project check passes; IR 0.707% vccd1 with the halo feeds; 161.71 mW; insertion 2.829 ns
+27b-grade80-tap-plan,eff957d,global route (grade80; scratch build),5,43491,,,,54,,65.02,coefficient registers beside their multipliers: placed -0.903 ns (27a -0.806) but 12 tiles over and 31 at SRAM edges at global route; not kept
