@@ -433,8 +433,8 @@ The plan for an 80 MHz speed grade of the compact derivative (clk_core at
 requirements, the plan, its draft limits and the compact's run records, who
 recomputed its budgets at 12.5 ns before any of it was built. G-1 and G-4
 are shown by run 26 (vectors per clk_core period; the compact's routed
-layout timed at 12.5 ns); G-2 and G-3 stay open until the grade is built
-and signed off.
+layout timed at 12.5 ns); G-2 and G-3 by the grade's sign-off in release
+1.2 (run 28).
 
 .. list-table::
    :header-rows: 1
@@ -474,9 +474,10 @@ and signed off.
        meet no met4 strap get their own feed by design.
      - run 26 confirms the case on the compact's layout at 12.5 ns: 1.0146%
        (18.3 mV) on vccd1, all 51 nodes over 1% in one row under u_dl0's
-       south edge at the west core edge; the fix is shown only by sign-off's
-       ir group on the grade
-     - open
+       south edge at the west core edge; run 28, sign-off's ir group on the
+       grade with the halo feeds: vccd1 0.692% (12.5 mV), vssd1 0.609%,
+       the worst node now in the north spine under u_fir.g_hist[3]
+     - shown
    * - G-3
      - Port registers must sit within max(3% of 12.5 ns, 0.5 ns) of the
        mean arrival, so the kick leaves have a window of about 0.27 ns, not
@@ -486,9 +487,11 @@ and signed off.
        lower mean, registers listed as clocked apart with their reason).
      - run 26 measured the window on the compact at 12.5 ns: 2.054 to 2.322
        ns, with the leaves already at 2.144 to 2.206 ns, so earlier leaves
-       give at most +0.10 ns and the output stage is the lever; shown only
-       by sign-off's clocks and slack groups on the grade
-     - open
+       give at most +0.10 ns and the output stage is the lever; run 28,
+       the grade's clocks group (port registers within 0.332 ns of a
+       2.355 ns mean at ss, at most 0.5 ns) and slack group (kick outputs
+       +0.359 ns at ss)
+     - shown
    * - G-4
      - The pickup and turn budgets were quoted without the 0.4 ns setup
        uncertainty (5.625 and 6.875 ns instead of 5.225 and 6.475 ns).
@@ -517,7 +520,8 @@ worked its budgets through before the grade was built at full length. The
 figures are hand estimates from the specification and the kit's Liberty, at
 ss_100C_1v60 for setup and ff_n40C_1v95 for hold, with 5% derates on cells
 and nets and 10% on the SRAM's typical-only view, and not from a layout of
-the grade. Every finding stays open until the grade's own runs show it.
+the grade. Each finding was shown by the grade's runs (run 27, and the
+release run 28, in which the grade is signed off).
 
 .. list-table::
    :header-rows: 1
@@ -554,9 +558,11 @@ the grade. Every finding stays open until the grade's own runs show it.
        measured arrival and the real output load. Scan order and buffers
        do not change the functional logic, so the equivalence check is
        unaffected, and the scan shift simulation runs on the new chains.
-     - sign-off's slack group on the grade (kick outputs at ss); sign-off's
-       clocks group (port-register window)
-     - open
+     - run 28: the grade places its port registers before the chains are
+       ordered (the buffer was not needed); kick outputs +0.359 ns at ss
+       (+0.168 ns on the compact's layout at 12.5 ns), every port register
+       within 0.332 ns of the mean; the scan flush passes on the new chains
+     - shown
    * - G-6
      - Run 26 leaves eight register paths at -0.270 ns (TNS -0.598 ns), and
        the plan gives the whole gap to the physical repair, on a netlist
@@ -580,9 +586,13 @@ the grade. Every finding stays open until the grade's own runs show it.
        equivalence check against the frozen RTL stays combinational.
        Retiming or duplicated registers would need a sequential proof and
        are not needed for 0.27 ns.
-     - sign-off's slack group on the grade (register to register at ss);
-       the flow's timing report after the clock tree
-     - open
+     - run 28: the repair against the 12.5 ns constraints on the compact's
+       netlist closed the band (after the clock tree -1.098 ns to zero by
+       resizing 47 cells; register paths +0.123 ns at ss at sign-off, hold
+       +0.089 ns at ff); the planned placement of the tap registers was
+       tried and not kept (run 27b), and no buffer tree or duplicate
+       register was needed
+     - shown
    * - G-7
      - The block's 1% is taken at 1.80 V (18 mV) because sign-off's ir
        group reports against its typical corner. The requirements give the
@@ -598,8 +608,12 @@ the grade. Every finding stays open until the grade's own runs show it.
        or by a pending entry until the figure is met. The halo
        feeds leave about 9 mV beside the flush SRAMs and about 13 mV in the
        centre column's halo bands by this review's estimate, inside 16 mV.
-     - sign-off's ir group on the grade, worst node in mV against 16 mV
-     - open
+     - run 28, sign-off's ir group: 12.5 mV (0.692% of 1.80 V); run 27,
+       the same groups with the power corner at ss_100C_1v60 (make
+       grade80-power-ss): 12.0 mV, 0.748% of 1.60 V; both under 16 mV. The
+       compact's released 17.2 mV (0.95%, run 25) is over 16 mV and is
+       listed in the README as a weakness of the compact.
+     - shown
    * - G-8
      - The grade gives exactly 40.000 M slots/s and meets its throughput
        goal with no margin, but a ring's bunch clock follows its RF. A
@@ -613,9 +627,10 @@ the grade. Every finding stays open until the grade's own runs show it.
        the ring's whole RF range). A ring above it needs the grade signed
        off at its own period, with the register band of G-6 0.025 ns
        tighter.
-     - the grade's throughput goal at the period that the top level gives
-       (integration notes, clocks)
-     - open
+     - specification, 80 MHz speed grade, Clocks and budgets; integration
+       notes, 80 MHz speed grade; the grade's throughput goal (40.0 M
+       slots/s at 12.5 ns, run 28)
+     - shown
    * - G-9
      - The table of the compact's layout at 12.5 ns gives the SRAM read
        capture and SRAM inputs (+4.862 and +3.532 ns, "not at risk") and
@@ -627,8 +642,9 @@ the grade. Every finding stays open until the grade's own runs show it.
      - low
      - The SRAM figures of the grade are marked as estimates on the
        typical-only view, with the read time that the capture tolerates.
-     - the grade's run record and the README's table of targets
-     - open
+     - the specification's table of run 26's figures and the README's
+       table of the grade's targets mark the SRAM figures as estimates
+     - shown
 
 Cases worked through that passed: the budget table (55%, 45% and 65% of 12.5
 ns with the 0.4 ns uncertainty give 5.225, 6.475 and 3.975 ns, with 12.100 ns

@@ -12,7 +12,9 @@ and tighter port budgets, is for the next. Both are signed off in release
 compact derivative: the same logic, with the ECO revision's pins and port
 budgets, in a die of 4.47 mm2 in place of 6.30 mm2, with a floorplan, clock
 trees and power grid of its own. Its figures are those of runs 24 and 25,
-which gave the same layout byte for byte.
+which gave the same layout byte for byte. Release 1.2 adds the compact's
+80 MHz speed grade, for a ring with 25 ns bunch spacing, in the same die
+with the same pins (section 80 MHz speed grade, run 28).
 
 Revisions
 ---------
@@ -349,6 +351,87 @@ is about 3.4 ns at ss and 1.25 ns at ff in the base views, and 3.0 ns at ss
 in the ECO views, whose port registers sit beside the pins. The compact's
 views were built by the same rules from run 24's final database, whose
 layout run 25 repeated byte for byte.
+
+80 MHz speed grade
+------------------
+
+The grade (``funicular_tfb_grade80``) runs the compact derivative's logic at
+a 12.5 ns clk_core period, 40 M slots/s at two cycles a slot. Its die,
+pins, pin order, supplies and abstract outline are the compact's, so the
+top places either in the same slot. It serves a bunch clock of at most
+40.000 MHz, with clk_core at most 80.000 MHz at the block's pin, over the
+ring's whole RF range: a ring whose nominal 25 ns spacing comes from an RF
+that gives a faster bunch clock (40.08 MHz from 400.8 MHz, for example) is
+outside the grade, and would need the grade signed off at that period.
+clk_fabric stays at 50 MHz and scan shift at 25 MHz.
+
+The port budgets are the compact's percentages of the shorter period:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - External delay
+   * - ``pu_pos*``, ``pu_plane`` (input delay)
+     - clk_core, 12.5 ns
+     - 55%, 6.875 ns
+   * - ``turn_mark`` (input delay)
+     - clk_core
+     - 45%, 5.625 ns
+   * - ``ilk_ret`` (input delay)
+     - clk_core
+     - 65%, 8.125 ns
+   * - ``kick_*`` (output delay)
+     - clk_core
+     - 65%, 8.125 ns
+   * - ``ahb_*`` (input and output delay)
+     - clk_fabric, 20 ns
+     - 40%, 8.000 ns
+   * - every port in scan shift
+     - both clocks, 40 ns
+     - 50%, 20 ns
+
+Clock insertion from the pin to the register and SRAM clock pins, with
+sign-off's parasitics (run 28, ``scripts/clock_report.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, corner
+     - min / mean / max
+   * - clk_core, ss_100C_1v60
+     - 2.029 / 2.473 / 2.828 ns
+   * - clk_core, tt_025C_1v80
+     - 1.163 / 1.413 / 1.631 ns
+   * - clk_core, ff_n40C_1v95
+     - 0.791 / 0.965 / 1.102 ns
+   * - clk_fabric, ss_100C_1v60
+     - 2.067 / 2.256 / 2.586 ns
+   * - clk_fabric, tt_025C_1v80
+     - 1.157 / 1.279 / 1.498 ns
+   * - clk_fabric, ff_n40C_1v95
+     - 0.784 / 0.869 / 1.012 ns
+
+The kick port registers hang on the eco leaves, the earliest clocked
+2.024 ns after the pin at ss against a 2.355 ns mean of the port registers
+(sign-off's clocks group), and the kick outputs keep +0.359 ns at ss.
+
+Power and drop (run 28, sign-off's power and ir groups, at tt on the
+12.5 ns workload, 8 mW for each SRAM at the drop analysis; estimates, since
+the SRAMs' power is only what their Liberty and the 8 mW give): 161.7 mW;
+``vccd1`` 12.5 mV (0.692%) and ``vssd1`` 11.0 mV (0.609%), both within the
+block's 1%, so the top keeps at least 2.31% of each rail's 3%. The same
+groups with the power corner at ss_100C_1v60 gave 152.5 mW and 12.0 mV
+(0.748% of 1.60 V) on ``vccd1`` (run 27's layout). The worst node lies in
+the north spine under ``u_fir.g_hist[3]`` (1,236, 1,297 um). The grade's grid
+is the compact's with one met4 stub for each rail at the outer end of each
+halo band of an SRAM flush with a core edge, so its feed points are the
+same met5 strap ends.
+
+``make grade80-handoff`` builds its views under ``build/handoff/grade80``
+by the same rules as the compact's, from the grade's final database with
+its 12.5 ns functional constraints.
 
 Test
 ----
