@@ -1533,6 +1533,30 @@ chains are ordered, so that each successor is a neighbour under the same
 pins. Earlier leaves give at most 0.15 ns, down to the window's floor of
 2.054 ns.
 
+Routing and repair
+~~~~~~~~~~~~~~~~~~
+
+The nets from NOTCH's logic in the south spine to its output registers and
+the FIR in the north spine go round ``u_fir.g_hist[1]`` by the east
+channel, and their shortest detours hug the SRAM's west edge, where met2 is
+full at the north-west corner. Global routing then put whole runs on met4,
+one over in a column of tiles, while the channel was nearly empty, so the
+two routing tiles beside that edge keep half their met2 and met4 tracks and
+the detours spread into the channel.
+
+The repair after detailed routing buffers by the placement's estimate of a
+net, so it does not see a net that the router took far round; two such nets
+in the grade's first build broke the 1.0 ns slew limit at ss. Every repair
+round of the grade therefore routes again any signal net routed over three
+times its pins' half perimeter and over 300 um. A net round an SRAM's far
+side routes about twice that distance and is left alone.
+
+The repair runs against the 12.5 ns constraints at every stage. On the
+compact's netlist it closed the register paths of run 26 by sizing after
+the clock tree. A placement that put each FIR tap's coefficient registers
+beside its multiplier shortened the placed paths but crowded the north
+spine at global route, and is not used.
+
 What the compact's layout gave at 12.5 ns
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
