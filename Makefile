@@ -442,8 +442,10 @@ include make/grade80.mk
 # The release bars on both revisions, the compact derivative and the 80 MHz
 # grade, each in a run of its own after the recorded one (make signoff
 # SIGNOFF_ARGS=--record), since a release compares its figures with the
-# record. The four share no output and run side by side; the target fails
-# unless all four give SIGNOFF PASS.
+# record. The four share no output, but four sign-off runs side by side ran
+# the 48 GB machine out of memory and the ECO's was killed (run 28), so the
+# base, the ECO and the grade run side by side, as three did in run 25, and
+# the compact after them. The target fails unless all four give SIGNOFF PASS.
 .PHONY: release
 release: $(BUILD)/final.gds $(ECO_BUILD)/final.gds
 	mkdir -p $(LOGS) $(ECO_LOGS) $(COMPACT_BUILD)/logs $(GRADE80_BUILD)/logs
@@ -452,10 +454,9 @@ release: $(BUILD)/final.gds $(ECO_BUILD)/final.gds
 		signoff run signoff/$(DESIGN)_eco.toml -D base=$(ECO_BASE) -D eco=$(ECO_BUILD) --release \
 			--out build/signoff-eco-release > $(ECO_LOGS)/release.log 2>&1 & \
 		eco_job=$$!; \
-		$(MAKE) grade80-release > $(GRADE80_BUILD)/logs/make_release.log 2>&1 & \
-		grade_job=$$!; \
+		$(MAKE) grade80-release; grade=$$?; \
+		wait $$base_job; base=$$?; wait $$eco_job; eco=$$?; \
 		$(MAKE) compact-release; compact=$$?; \
-		wait $$base_job; base=$$?; wait $$eco_job; eco=$$?; wait $$grade_job; grade=$$?; \
-		tail -n 1 $(LOGS)/release.log $(ECO_LOGS)/release.log $(GRADE80_BUILD)/logs/release.log; \
+		tail -n 1 $(LOGS)/release.log $(ECO_LOGS)/release.log; \
 		echo "make release: base exit $$base, ECO exit $$eco, compact exit $$compact, grade80 exit $$grade"; \
 		test $$base -eq 0 && test $$eco -eq 0 && test $$compact -eq 0 && test $$grade -eq 0

@@ -3,7 +3,7 @@ run,commit,stage,fir_taps,cells_synth,setup_wns_ns,setup_tns_ns,hold_wns_ns,over
 02-area-mapping,7270ace+area script,placement,5,26980,-2.912,,0.085,,,46.00,area-mapped synthesis (map -a); rejected
 03-clock-and-global-route,7501044,global route,5,43157,0.205,0.000,0.054,6,,46.02,clk_core mean insertion 3.29 ns at ss; antenna repair did not converge and was stopped
 04-clock-tree-trials,7501044,clock tree,5,43157,,,,,,,best probe 2.975 ns mean 3.526 ns max before repair; stock builder cannot meet 3.0 ns
-05-capture-placement,d668e2e (in a copy),clock tree,5,43157,0.647,0.000,0.077,,,46.02,capture registers beside dout pins: 0 buffered dout nets, 24.8 um worst
+05-capture-placement,d668e2e (in a copy),clock tree,5,43157,0.647,0.000,0.077,,,46.02,capture registers beside dout pins: 0 buffered dout nets and 24.8 um worst
 06-antennas-and-detailed-route,7501044 placement,detailed route (stopped),5,43157,0.205,0.000,0.054,6,455 at iteration 12,46.02,1204 antenna pins at global route; repair reroute hangs; detailed route converging slowly
 07a-global-route,317d940+placement changes,global route (repair stopped),5,43157,-1.457,,0.068,0,,46.02,density 0.45; long nets buffered; met1 0.5; LEF wire values underestimate capacitance; incremental repair refused edge overflow (GRT-0232)
 07b-wire-values,a67b1fc+placement changes,global route (overflow),5,43157,-0.026,-0.153,0.057,15,,46.02,platform wire values; flow-built clk_core tree insertion 2.216/2.818/3.030 ns; 15 tiles over at the south mouths
@@ -40,3 +40,4 @@ run,commit,stage,fir_taps,cells_synth,setup_wns_ns,setup_tns_ns,hold_wns_ns,over
 26-grade-study,1f9bb55/09c47d2,compact routed layout (run 25) timed at a 12.5 ns clk_core period; vectors per period,5,43491,-0.270,-0.598,0.085,,,66.25,estimate for the 80 MHz grade (not a sign-off): 8 failing register endpoints in u_fir and u_vs; kick outputs +0.168 ns; power 161.61 mW; vccd1 drop 1.015%; every bench run passes at 12.5 and 13.333 ns
 27a-grade80-first-build,d697683,GDS and whole sign-off run (grade80; not recorded),5,43491,0.355,0.000,0.088,0,0,66.29,SIGNOFF FAIL: electrical (two detoured FINE_DELAY shadow nets at 1.604 and 1.076 ns slew at ss) and record (no row yet); every other group and every project check passes; IR 0.707% vccd1 with the halo feeds; 161.71 mW; insertion 2.829 ns
 27b-grade80-tap-plan,eff957d,global route (grade80; scratch build),5,43491,,,,54,,65.02,coefficient registers beside their multipliers: placed -0.903 ns (27a -0.806) but 12 tiles over and 31 at SRAM edges at global route; not kept
+28-release-1.2,e0e545e,make signoff --record from an empty build/ for four configurations; make release,5,43491,0.123,0.000,0.089,0,0,66.29,grade80 SIGNOFF PASS (29 groups: setup +0.123 ns; kick outputs +0.359 ns; hold +0.089 ns; IR 0.692%; 161.67 mW; insertion 2.828 ns); base (29) and ECO (30) and compact (29) SIGNOFF PASS with run 25's figures and DEF and netlists unchanged

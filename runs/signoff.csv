@@ -48,3 +48,19 @@ funicular_tfb_eco,synth_cells,43491
 funicular_tfb_eco,throughput_mslots,37.5009
 funicular_tfb_eco,timed_endpoints,15727
 funicular_tfb_eco,wire_length_um,2.60248e+06
+funicular_tfb_grade80,bench_cycles_per_slot,2
+funicular_tfb_grade80,bench_latency_cycles,15
+funicular_tfb_grade80,cell_area_um2,341374
+funicular_tfb_grade80,core_area_um2,4.37822e+06
+funicular_tfb_grade80,die_area_um2,4.46901e+06
+funicular_tfb_grade80,excepted_endpoints,2248
+funicular_tfb_grade80,exceptions,17
+funicular_tfb_grade80,hold_slack_ns,0.088938
+funicular_tfb_grade80,max_delays_ns,12
+funicular_tfb_grade80,period_ns,12.5
+funicular_tfb_grade80,power_mw,161.67
+funicular_tfb_grade80,setup_slack_ns,0.123023
+funicular_tfb_grade80,synth_cells,43491
+funicular_tfb_grade80,throughput_mslots,40
+funicular_tfb_grade80,timed_endpoints,15717
+funicular_tfb_grade80,wire_length_um,1.95298e+06
