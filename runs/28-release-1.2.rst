@@ -108,3 +108,24 @@ three came out as in run 25:
   +0.082846 ns, 160.01 mW), the ECO revision (30 groups, 162.23 mW) and the
   compact (29 groups, 156.08 mW), every project check of the three passing;
   ``--record`` rewrote their rows of runs/signoff.csv unchanged.
+
+Release bars
+------------
+
+``make release`` ran the four release runs side by side (32 minutes):
+SIGNOFF PASS for the base (30 groups, ``release_base.txt``), the compact
+(30, ``release_compact.txt``) and the grade (30, the record compared,
+``release_grade80.txt``). The ECO's run stopped after its mutants group:
+the kernel's out-of-memory killer ended its python3 process (5.2 GB
+resident, exit 137) with four sign-off runs on the 48 GB machine
+(``release_eco_killed.txt``). It was run again alone with the same command
+line (SIGNOFF PASS, 31 groups, in 23 minutes; ``release_eco.txt``). ``make release`` now runs the base, the ECO and
+the grade side by side, as three ran in run 25, and the compact after them.
+
+CI
+--
+
+``.ci/run`` from a clean clone with an empty HOME passed at 12de8a6 in
+714 s (11 min 54 s), with the grade's placement, early checks and function
+groups, while the ECO's release run ran beside it; at 752f523, with the
+grade's closing rounds beside it, 655 s. The limit is 20 minutes.

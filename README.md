@@ -188,7 +188,8 @@ its SRAM macros.
                           # the grade and then the compact from their sources with their runs
                           # and scripts; fails unless all four give SIGNOFF PASS and every
                           # script passes (SIGNOFF_ARGS=--record to record)
-    make release          # the release bars on all four, side by side, after a recorded make signoff
+    make release          # the release bars on all four (three side by side, then the compact),
+                          # after a recorded make signoff
     make handoff          # the views of both revisions, the compact and the grade under build/handoff/
 
 `make signoff` runs the base to GDS, its sign-off run and scripts, then the
@@ -244,7 +245,7 @@ DEF and netlists byte for byte, GDS layouts identical. `make release` ran the fo
 SIGNOFF PASS for the base (30 groups), the compact (30) and the grade (30,
 the record compared), but the ECO's run was killed by the kernel's
 out-of-memory killer (exit 137) with four sign-off runs on the 48 GB
-machine; it was run again alone (ECO_RELEASE_LINE). `make release` now runs
+machine; it was run again alone (SIGNOFF PASS, 31 groups, in 23 minutes, `release_eco.txt` of run 28). `make release` now runs
 the base, the ECO and the grade side by side and the compact after them.
 `make grade80-handoff` built the grade's views from that database in 82
 seconds.
@@ -422,11 +423,12 @@ Exit criteria of the specification:
 - The ECO (runs 20 to 22): the 70 ports and their registers moved to the
   north edge, the registers on the six ECO leaves, the same scan chains, then
   two of the base's later closing rounds with no clock buffer added.
-- CI (`.ci/run`) passed from a clean clone with an empty HOME at 752f523
-  in 10 min 55 s (655 s), with the grade's placement, early checks and
+- CI (`.ci/run`) passed from a clean clone with an empty HOME at 12de8a6
+  in 11 min 54 s (714 s), with the grade's placement, early checks and
   function groups (every bench run at 12.5 ns on the locked vectors)
-  included, while the grade's closing rounds ran beside it; at ee2ebb4,
-  without the grade and with nothing beside it, 8 min 57 s (run 26).
+  included, while the ECO's release run ran beside it (at 752f523 in 655 s;
+  at ee2ebb4, without the grade and with nothing beside it, 8 min 57 s).
+  Later commits change documents and run records only.
 - The bench at 12.5 ns (run 26): vectors per clk_core period, every run
   passing on the RTL at 12.5 and 13.333 ns; review G-1 and G-4 shown.
 - The 80 MHz speed grade (runs 27 and 28): SIGNOFF PASS, recorded, with
