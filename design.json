@@ -43,7 +43,9 @@
       "+test=resets",
       "+test=review_priming",
       "+test=review_commit",
-      "+test=review_reset"
+      "+test=review_reset",
+      "+test=run_low_drain",
+      "+test=snapshot_reset"
     ]
   },
   "spec": "doc/specification.rst",

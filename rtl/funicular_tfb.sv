@@ -81,6 +81,7 @@ module funicular_tfb
   logic swap_now;
   slot_t wp;
   logic run;
+  logic datapath_en;
   logic primed;
   logic run_level;
   logic commit_req;
@@ -112,6 +113,7 @@ module funicular_tfb
     .swap_now(swap_now),
     .wp(wp),
     .run(run),
+    .datapath_en(datapath_en),
     .primed(primed),
     .commit_ack(commit_ack),
     .snap_ack(snap_ack),
@@ -180,7 +182,7 @@ module funicular_tfb
     .clk(clk_core),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
-    .run(run),
+    .datapath_en(datapath_en),
     .tags(tags),
     .dl_word(dl_word),
     .shadow(shadow),
@@ -196,7 +198,7 @@ module funicular_tfb
     .clk(clk_core),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
-    .run(run),
+    .datapath_en(datapath_en),
     .tags(tags),
     .x_s6(x_s6),
     .shadow(shadow),
@@ -213,7 +215,7 @@ module funicular_tfb
     .clk(clk_core),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
-    .run(run),
+    .datapath_en(datapath_en),
     .tags(tags),
     .y_s7(y_s7),
     .shadow(shadow),
@@ -229,7 +231,7 @@ module funicular_tfb
     .clk(clk_core),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
-    .run(run),
+    .datapath_en(datapath_en),
     .tags(tags),
     .z_s10(z_s10),
     .shadow(shadow),

@@ -20,6 +20,7 @@ module tfb_ctrl
   output logic swap_now,
   output slot_t wp,
   output logic run,
+  output logic datapath_en,
   output logic primed,
   output logic commit_ack,
   output logic snap_ack,
@@ -49,9 +50,11 @@ module tfb_ctrl
     .q(commit_sync)
   );
 
+  // The snapshot request's synchronizer is not cleared by the core reset; see
+  // the status snapshot below.
   tfb_sync u_snap_sync (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(1'b1),
     .d(snap_req),
     .q(snap_sync)
   );
@@ -81,6 +84,31 @@ module tfb_ctrl
 
   // the core's run
   assign run = run_sync && bank_loaded_q;
+
+  // clock enable of the datapath from the vector sum to the fine delay line
+  // Every stage of that datapath must advance whenever its tag does, so that
+  // the words in flight when RUN falls keep their data. The enable therefore
+  // stays high for DRAIN_EDGES clk_core edges after RUN falls, and the
+  // datapath is gated only after that. The last word that can be live is
+  // sampled two edges before the first edge with RUN low, and its last gated
+  // register (the fine delay line's deepest rank and live flag) loads 26
+  // edges after its sampling edge, 24 edges after RUN falls. A word sampled
+  // later is never live, and the histories that such words write are not read
+  // as live taps until priming has restarted and rewritten them.
+  localparam logic [4:0] DRAIN_EDGES = 5'd31;
+  logic [4:0] drain_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drain_q <= '0;
+    end else if (run) begin
+      drain_q <= DRAIN_EDGES;
+    end else if (drain_q != '0) begin
+      drain_q <= drain_q - 5'd1;
+    end
+  end
+
+  assign datapath_en = run || (drain_q != '0);
 
   // plane and slot of the word in stage 1
   logic h_marker;
@@ -302,22 +330,19 @@ module tfb_ctrl
   assign commit_ack = commit_ack_q;
 
   // status snapshot, core side
-  // Each event is kept until a capture takes it, so that exactly one
-  // snapshot carries it.
+  // The request's synchronizer, the acknowledge and the snapshot register are
+  // not cleared by the core reset: a captured snapshot stays as it is, and its
+  // acknowledge stays high, until the request falls, so that clk_fabric loads
+  // the word that was captured whenever a core reset comes. They follow the
+  // request, which the fabric reset holds low, within three clk_core edges;
+  // both clocks run during the resets. A capture during a core reset takes
+  // the reset values.
   logic capture;
 
   assign capture = snap_sync && !snap_ack_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      snap_ack_q <= 1'b0;
-      snapshot_q <= '0;
-      core_reset_event_q <= 1'b1;
-      plane_event_q <= 1'b0;
-      mark_v_event_q <= 1'b0;
-      count_event_q <= 1'b0;
-      missing_event_q <= 1'b0;
-    end else if (capture) begin
+  always_ff @(posedge clk) begin
+    if (capture) begin
       snap_ack_q <= 1'b1;
       snapshot_q.locked <= locked_q;
       snapshot_q.run_core <= run;
@@ -329,15 +354,27 @@ module tfb_ctrl
       snapshot_q.err_mark_v <= mark_v_event_q || err_mark_v;
       snapshot_q.err_plane <= plane_event_q || err_plane;
       snapshot_q.turn_count <= turn_count_q;
+    end else if (!snap_sync) begin
+      snap_ack_q <= 1'b0;
+    end
+  end
+
+  // Each event is kept until a capture takes it, so that a snapshot carries
+  // it. The core reset sets the core-reset event and clears the others.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_reset_event_q <= 1'b1;
+      plane_event_q <= 1'b0;
+      mark_v_event_q <= 1'b0;
+      count_event_q <= 1'b0;
+      missing_event_q <= 1'b0;
+    end else if (capture) begin
       core_reset_event_q <= 1'b0;
       plane_event_q <= 1'b0;
       mark_v_event_q <= 1'b0;
       count_event_q <= 1'b0;
       missing_event_q <= 1'b0;
     end else begin
-      if (!snap_sync) begin
-        snap_ack_q <= 1'b0;
-      end
       plane_event_q <= plane_event_q || err_plane;
       mark_v_event_q <= mark_v_event_q || err_mark_v;
       count_event_q <= count_event_q || err_count;

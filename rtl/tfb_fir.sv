@@ -6,7 +6,7 @@ module tfb_fir
   input  logic clk,
   input  logic rst_n,
   input  logic scan_en,
-  input  logic run,
+  input  logic datapath_en,
   input  tag_t [14:1] tags,
   input  word_t y_s7,
   input  bank_t shadow,
@@ -34,8 +34,8 @@ module tfb_fir
   // history access, shared by every history SRAM
   // Reads and writes fall in alternate cycles, and the write takes the SRAMs in
   // the one case where they meet, which only a change of plane phase can cause.
-  assign read = run && !tags[5].plane;
-  assign write = run && tags[7].plane;
+  assign read = datapath_en && !tags[5].plane;
+  assign write = datapath_en && tags[7].plane;
   assign sram_csb = !(read || write);
   assign sram_web = !write;
   assign sram_address = write ? tags[7].slot : tags[5].slot;
@@ -43,7 +43,7 @@ module tfb_fir
   // H word held for the write
   tfb_clock_gate u_hold_gate (
     .clk(clk),
-    .enable(run && !tags[7].plane),
+    .enable(datapath_en && !tags[7].plane),
     .scan_en(scan_en),
     .gclk(hold_clock)
   );
@@ -76,7 +76,7 @@ module tfb_fir
 
     tfb_clock_gate u_capture_gate (
       .clk(clk),
-      .enable(run && tags[5].plane),
+      .enable(datapath_en && tags[5].plane),
       .scan_en(scan_en),
       .gclk(capture_clock)
     );
@@ -110,7 +110,7 @@ module tfb_fir
   // products, stage 8
   tfb_clock_gate u_run_gate (
     .clk(clk),
-    .enable(run),
+    .enable(datapath_en),
     .scan_en(scan_en),
     .gclk(run_clock)
   );

@@ -4,7 +4,7 @@ module tfb_kick
   input  logic clk,
   input  logic rst_n,
   input  logic scan_en,
-  input  logic run,
+  input  logic datapath_en,
   input  tag_t [14:1] tags,
   input  word_t z_s10,
   input  bank_t shadow,
@@ -25,7 +25,7 @@ module tfb_kick
   // live flags of the fine delay line
   tfb_clock_gate u_run_gate (
     .clk(clk),
-    .enable(run),
+    .enable(datapath_en),
     .scan_en(scan_en),
     .gclk(run_clock)
   );
@@ -63,7 +63,7 @@ module tfb_kick
 
     tfb_clock_gate u_lane_gate (
       .clk(clk),
-      .enable(run),
+      .enable(datapath_en),
       .scan_en(scan_en),
       .gclk(lane_clock)
     );

@@ -4,7 +4,7 @@ module tfb_notch
   input  logic clk,
   input  logic rst_n,
   input  logic scan_en,
-  input  logic run,
+  input  logic datapath_en,
   input  tag_t [14:1] tags,
   input  word_t x_s6,
   input  bank_t shadow,
@@ -34,8 +34,8 @@ module tfb_notch
   // The slot of stage 4 is read on its H word and the slot of stage 6 written on
   // its V word. These fall in alternate cycles, and the write takes the SRAM in
   // the one case where they meet, which only a change of plane phase can cause.
-  assign read = run && !tags[4].plane;
-  assign write = run && tags[6].plane;
+  assign read = datapath_en && !tags[4].plane;
+  assign write = datapath_en && tags[6].plane;
   assign sram_csb = !(read || write);
   assign sram_web = !write;
   assign sram_address = write ? tags[6].slot : tags[4].slot;
@@ -53,7 +53,7 @@ module tfb_notch
   // read capture
   tfb_clock_gate u_capture_gate (
     .clk(clk),
-    .enable(run && tags[4].plane),
+    .enable(datapath_en && tags[4].plane),
     .scan_en(scan_en),
     .gclk(capture_clock)
   );
@@ -65,7 +65,7 @@ module tfb_notch
   // H estimate held for the write
   tfb_clock_gate u_hold_gate (
     .clk(clk),
-    .enable(run && !tags[6].plane),
+    .enable(datapath_en && !tags[6].plane),
     .scan_en(scan_en),
     .gclk(hold_clock)
   );
@@ -83,7 +83,7 @@ module tfb_notch
   // notched estimate, stage 7
   tfb_clock_gate u_run_gate (
     .clk(clk),
-    .enable(run),
+    .enable(datapath_en),
     .scan_en(scan_en),
     .gclk(run_clock)
   );

@@ -4,7 +4,7 @@ module tfb_vs
   input  logic clk,
   input  logic rst_n,
   input  logic scan_en,
-  input  logic run,
+  input  logic datapath_en,
   input  tag_t [14:1] tags,
   input  word_t [3:0] dl_word,
   input  bank_t shadow,
@@ -23,7 +23,7 @@ module tfb_vs
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .run(run),
+    .datapath_en(datapath_en),
     .load(tags[2].first),
     .plane_s2(tags[2].plane),
     .shadow_coef(shadow.vs_coef[0]),
@@ -36,7 +36,7 @@ module tfb_vs
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .run(run),
+    .datapath_en(datapath_en),
     .load(tags[2].first),
     .plane_s2(tags[2].plane),
     .shadow_coef(shadow.vs_coef[1]),
@@ -49,7 +49,7 @@ module tfb_vs
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .run(run),
+    .datapath_en(datapath_en),
     .load(tags[2].first),
     .plane_s2(tags[2].plane),
     .shadow_coef(shadow.vs_coef[2]),
@@ -62,7 +62,7 @@ module tfb_vs
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .run(run),
+    .datapath_en(datapath_en),
     .load(tags[2].first),
     .plane_s2(tags[2].plane),
     .shadow_coef(shadow.vs_coef[3]),
@@ -74,7 +74,7 @@ module tfb_vs
   // sum, stage 5, and estimate, stage 6
   tfb_clock_gate u_run_gate (
     .clk(clk),
-    .enable(run),
+    .enable(datapath_en),
     .scan_en(scan_en),
     .gclk(run_clock)
   );

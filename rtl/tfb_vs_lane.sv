@@ -4,7 +4,7 @@ module tfb_vs_lane
   input  logic clk,
   input  logic rst_n,
   input  logic scan_en,
-  input  logic run,
+  input  logic datapath_en,
   input  logic load,
   input  logic plane_s2,
   input  logic [1:0][15:0] shadow_coef,
@@ -33,7 +33,7 @@ module tfb_vs_lane
   // weighted sample, stage 4
   tfb_clock_gate u_run_gate (
     .clk(clk),
-    .enable(run),
+    .enable(datapath_en),
     .scan_en(scan_en),
     .gclk(run_clock)
   );
