@@ -403,14 +403,19 @@ STATUS:
      - the core is locked to the turn marker
 
 Bits outside the fields read 0, and written values there are ignored. The RO
-and sticky bits of STATUS reach clk_fabric as a snapshot taken under a
-request and acknowledge handshake; outside resets a STATUS read reflects the
-core no more than 32 clk_fabric cycles late. With NOTCH_EN set for one plane
+and sticky bits of STATUS and TURN_COUNT reach clk_fabric as a snapshot taken
+under a request and acknowledge handshake; outside resets a STATUS or
+TURN_COUNT read reflects the core no more than 32 clk_fabric cycles late.
+Each field meets this bound on its own, and the fields of one read need not
+describe the same clk_core cycle. With NOTCH_EN set for one plane
 only, kick_valid alternates with the plane during the last priming turn, and
 KICK_VALID shows the value of the cycle that the snapshot took. Each error event is carried by exactly one
 snapshot and ORed into its sticky bit. If a snapshot sets a bit in the cycle
 in which a W1C write clears it, the bit stays set. After a reset of both
 domains STATUS reads 0x20 (CORE_RESET) once the first snapshot has arrived.
+Until the first snapshot after a reset has arrived, within 32 clk_fabric
+cycles of the later release, the RO fields and TURN_COUNT read their values
+from before the reset or their reset values.
 
 AHB-Lite
 --------
@@ -459,7 +464,8 @@ whose address phase ends at the third rising clk_fabric edge after
      - W1C on bits 1 to 5
 
 ERROR is the standard two-cycle response: ``ahb_hreadyout`` low with
-``ahb_hresp`` high, then both high. Every response is decided in the address
+``ahb_hresp`` high, then both high. ``ahb_hreadyout`` is high in every cycle
+except the first cycle of an ERROR response. Every response is decided in the address
 phase. While the fabric reset is asserted the slave takes no transfer and
 drives ``ahb_hreadyout`` high, ``ahb_hresp`` low and ``ahb_hrdata`` 0.
 
@@ -473,8 +479,8 @@ the request at the next H marker while its RUN is high, or, while its RUN is
 low, at the next H cycle (the slot index is then not reset). The slot of that
 marker or cycle is the first slot of the new bank: every unit uses the new
 bank from that slot on, and the slots before it finish with the old one.
-PENDING clears a few clk_fabric cycles after the core's acknowledge, as the
-two synchronizers allow; software polls it. The core then returns the
+PENDING clears within 24 clk_fabric cycles of the clk_core edge that serves
+the request; software polls it. The core then returns the
 acknowledge, the fabric drops the request, and STATUS.PENDING clears when the
 acknowledge has fallen again. While PENDING is set the shadow registers and
 COMMIT refuse writes, so the bank never changes under the core. CTRL and
@@ -500,7 +506,13 @@ Resets
      - the commit request, CTRL, STATUS and the status handshake are cleared
        at once; the shadow bank is cleared once the reset has lasted 16
        clk_fabric cycles, by which time the core has finished any bank load
-       that it had begun; the core's RUN falls through the synchronizer
+       that it had begun; a pending commit may still be served, with the
+       shadow bank from before the reset; the core's RUN falls through the
+       synchronizer
+
+Error events sampled from 32 clk_fabric cycles before a reset of either
+domain asserts until its release may be lost. A commit whose PENDING has not
+cleared when the core is reset may be served again after the reset.
 
 After a fabric reset alone the core keeps its active bank, and software
 writes the shadow bank and commits before it sets RUN again. After a core
