@@ -239,10 +239,13 @@ Clock domain crossings
        the loads that follow
    * - snapshot request, acknowledge
      - fabric, core and back
-     - 2-flop synchronizers, four-phase handshake
+     - 2-flop synchronizers, four-phase handshake; the core's side (the
+       request's synchronizer and the acknowledge) is not reset by the core
+       reset
    * - snapshot (STATUS fields, TURN_COUNT)
      - core, fabric
-     - qualified: held by the core from its capture until the request falls
+     - qualified: held by the core from its capture until the request falls,
+       a core reset included, since the snapshot register has no reset
    * - rst_core_n, rst_fabric_n
      - outside
      - reset synchronizers (asynchronous assertion)
@@ -258,11 +261,22 @@ clk_core and clk_fabric are asynchronous. Clock gates are
 ``scan_en``, one level deep: no gate drives another. Gated groups are the
 shadow registers, each unit's active bank, the delay-line hold and capture
 registers, the SRAM capture registers, and the datapath from vs to the fine
-delay line, whose enable includes the core's RUN. ctrl, io_in, the bypass
-registers, the delay-line writes, the handshakes, the snapshot, the kick
-stage's last rank (stage 14) and io_out are on ungated clk_core. The last
-rank is placed under the ECO pin zone so that the ECO revision's port
-registers can join its leaves.
+delay line. ctrl, io_in, the bypass registers, the delay-line writes, the
+handshakes, the snapshot, the kick stage's last rank (stage 14) and io_out
+are on ungated clk_core. The last rank is placed under the ECO pin zone so
+that the ECO revision's port registers can join its leaves.
+
+The datapath's gates, and the NOTCH and FIR SRAM selects, take ctrl's
+datapath enable: the core's RUN, held for 31 clk_core edges after RUN falls.
+Every stage therefore advances with its tag while a word sampled before RUN
+fell can still leave as a valid kick: the last word that can be live is
+sampled two edges before the first edge with RUN low, and its last gated
+register, the fine delay line's deepest rank and live flag, loads 24 edges
+after RUN falls. Once the enable has fallen, the datapath and those SRAMs
+stand still until RUN rises again; the words then in it are never live, and
+the histories are read as live taps only after priming has restarted and
+rewritten them. The stage tags, the plane copies and the delay lines run on
+every edge.
 
 Clock trees
 ~~~~~~~~~~~
@@ -320,7 +334,13 @@ Resets
 Both resets assert asynchronously and are released through ``tfb_reset_sync``
 (two flops). In test mode the reset port drives the flops directly. Control,
 status, handshake and output registers are reset; datapath registers whose
-contents the priming masks are not. The fabric reset clears the commit
+contents the priming masks are not. The core's side of the snapshot
+handshake (the request's synchronizer, the acknowledge and the snapshot
+register) has no reset: a snapshot captured before a core reset, and its
+acknowledge, stay until the request falls, so that clk_fabric loads the word
+that the core captured, and a capture during a core reset takes the reset
+values. It follows the request, which the fabric reset holds low, within
+three clk_core edges, both clocks running during the resets. The fabric reset clears the commit
 request at once and the shadow bank only after 16 clk_fabric cycles in reset,
 by a 16-stage shift register of the reset state, so that a bank load that the
 core has begun is never torn.
