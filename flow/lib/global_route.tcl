@@ -45,7 +45,6 @@ log_step "global route"
 set congestion_report $::report_dir/congestion.rpt
 file delete -force $congestion_report
 global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $congestion_report -verbose
-write_guides $::build_dir/route.guide
 
 # usage and capacity per routing tile
 # The routing heat map (gui::dump_heatmap Routing) stays empty without the
@@ -251,6 +250,12 @@ set handle [open $::report_dir/global_route_summary.txt a]
 puts $handle "shift_setup_wns_ss_ns [format %.3f $shift_setup]"
 puts $handle "shift_hold_wns_ff_ns [format %.3f $shift_hold]"
 close $handle
+
+# The guides for detailed routing are written last, from the routes that
+# the incremental rounds of the repairs left: a net that the timing repair
+# removes (an unbuffered net) must not stay in them, and the nets that the
+# repairs added or changed need theirs.
+write_guides $::build_dir/route.guide
 
 connect_supplies
 save_stage global_route
