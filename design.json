@@ -43,9 +43,7 @@
       "+test=resets",
       "+test=review_priming",
       "+test=review_commit",
-      "+test=review_reset",
-      "+test=run_low_drain",
-      "+test=snapshot_reset"
+      "+test=review_reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -653,7 +653,13 @@ clk_fabric edge at time T is taken by the first clk_core edge a after T; the
 core acts on it for every word sampled at edge a + 1 or later. Runs stay under
 15,000 clk_core cycles. The generator refuses a scenario whose
 outcome would depend on a timing that the interface leaves free, such as the
-exact cycle in which PENDING clears.
+exact cycle in which PENDING clears. One kind of read is pinned on purpose:
+the STATUS and TURN_COUNT reads of the snapshot cases at the end of the
+review_reset run (a core reset while a captured snapshot's acknowledge is in
+clk_fabric's synchronizer, after its load, and right after the acknowledge
+rises) are compared in full with this specification's handshake (Clock domain
+crossings), since the interface's window would allow the cleared snapshot
+that they show on the RTL frozen before the mend.
 
 Vectors per clk_core period
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -675,7 +681,7 @@ message naming the folder, and never falls back to another period's set.
      - ``tests/cases/<run>``
      - three clk_core cycles are 39.999 ns against two clk_fabric cycles of
        40 ns, so the phase moves by 1 ps every 40 ns
-     - 0.967 ns within the longest run (14,000 cycles)
+     - 0.767 ns within the longest run (14,600 cycles)
    * - 12.5 ns (12,500 ps), the 80 MHz speed grade
      - ``tests/vectors_12500ps/<run>``
      - eight clk_core cycles are exactly five clk_fabric cycles (100 ns),
@@ -694,6 +700,12 @@ printed by the generator for each set. Differences between the sets:
   marker has the same phase, and three clk_core cycles in eight hold no
   falling clk_fabric edge; the turns start at edge 44 instead of 41, the first
   start at which both cycles hold one.
+- latency: its RUN-low cases (from edge 3000) place the last word processed
+  with RUN low at a chosen distance before a clean marker. At 12.5 ns a
+  16-slot turn is exactly 20 clk_fabric cycles and every marker has the same
+  phase, so where the CTRL writes cannot give a distance the nearest one that
+  they can is taken (the first case: 7 edges instead of 8); the set holds 27
+  distinct cases of the 39 that the 13.333 ns set holds.
 - resets: two STATUS reads of the core-reset sweep (offsets 16 and 21) would
   land while PENDING may or may not have cleared; the generator moves each
   such read one clk_core edge later until PENDING is certain, and compares

@@ -133,6 +133,11 @@ class Operation:
         self.expect = when.pop("expect", None)
         self.htrans = when.pop("htrans", 2)
         self.hsel = when.pop("hsel", 1)
+
+        # a STATUS or TURN_COUNT read compared in full with the specification's
+        # handshake (the first timing variant) rather than with the interface's
+        # 32-cycle window; for directed cases of the snapshot crossing
+        self.exact = when.pop("exact", False)
         if when:
             raise ScenarioError("unknown operation option(s): %s" % ", ".join(sorted(when)))
         if self.expect not in (None, "OKAY", "ERROR"):
@@ -592,6 +597,13 @@ def run(scenario):
                         "%s: STATUS window disagrees with a modelled snapshot at fabric edge %d: "
                         "0x%08x against 0x%08x mask 0x%08x"
                         % (scenario.name, m, modelled, value, mask))
+            if operation.exact:
+                # every bit as the specification's handshake gives it, PENDING
+                # only where every variant agrees on it
+                value = variant_data[m][0]
+                mask = 0xFFFFFFFF
+                if operation.address == tfb_model.STATUS and not pending_known[m]:
+                    mask &= ~tfb_model.STATUS_PENDING
             expected_data[m] = value & mask
             masks[m] = mask
         operation.rdata = expected_data[m]

@@ -1,4 +1,4 @@
-from model import tfb_model
+from model import engine, tfb_model
 from model.engine import Beam, Scenario
 
 H = 0
@@ -135,9 +135,17 @@ def workload():
     return s
 
 
+# core cycles of the RUN-low cases at the end of the latency run
+LATENCY_RUN_LOW_CYCLES = 11600
+
+
 def latency():
-    """Minimum delays and a unit path, impulses after kick_valid rises; the bench measures the latency."""
-    s = Scenario("latency", core_cycles=3000)
+    """Minimum delays and a unit path, impulses after kick_valid rises; the bench measures the latency.
+
+    From core edge 3000 on, after both resets, the directed cases of short
+    RUN-low periods before a clean marker (run_low_drain).
+    """
+    s = Scenario("latency", core_cycles=3000 + LATENCY_RUN_LOW_CYCLES)
     turn_len = 64
     s.turns(FIRST_TURN, turn_len)
     settings = bank(
@@ -165,7 +173,8 @@ def latency():
     def positions(edge, plane):
         return impulses.get(edge, [0, 0, 0, 0])
 
-    s.positions(positions)
+    s.positions(positions, last=3000)
+    run_low_drain(s, 3000)
     return s
 
 
@@ -834,9 +843,17 @@ def review_reset_first_turn(s, turn_len, indices):
             raise tfb_model.ScenarioError("%s: no turn start gives both reset cases" % s.name)
 
 
+# core cycles of the snapshot cases at the end of the review_reset run
+REVIEW_RESET_SNAPSHOT_CYCLES = 1400
+
+
 def review_reset():
-    """Fabric resets asserted around the edge that serves a commit; the core keeps the complete bank."""
-    s = Scenario("review_reset", core_cycles=4300)
+    """Fabric resets asserted around the edge that serves a commit; the core keeps the complete bank.
+
+    From core edge 4300 on, after both resets, the directed cases of a core
+    reset between a status snapshot's capture and its load (snapshot_reset).
+    """
+    s = Scenario("review_reset", core_cycles=4300 + REVIEW_RESET_SNAPSHOT_CYCLES)
     turn_len = 32
     lags = (0, 5, 9, 20)
     first_turn = review_reset_first_turn(s, turn_len, ((30, 0), (48, 1)))
@@ -871,7 +888,225 @@ def review_reset():
         for address in (tfb_model.TURN_LEN, tfb_model.kick_gain(0, H), tfb_model.fine_delay(2)):
             s.read(address, expect="OKAY")
         s.read(tfb_model.STATUS, after_core=served + 1000, expect="OKAY")
+    snapshot_reset(s, 4300)
     return s
+
+
+def segment_start(s, base):
+    """Both resets after core edge `base`, placed as a run's first ones, and the inputs cleared as at a run's start.
+
+    A directed case appended to a run starts here as it would in a run of its
+    own: the core reset holds edges base + 1 to base + 4, the fabric reset the
+    24 clk_fabric edges from the first after edge `base`, and the pickups,
+    planes and markers from edge base + 1 on are 0. Returns the segment's first
+    turn edge and its first clk_fabric edge for a transfer, the run's
+    FIRST_TURN and FIRST_ACCESS moved to the segment.
+    """
+    s.core_reset(base + 1, engine.MIN_CORE_RESET)
+    fabric_first = s.fabric_edge_after_core(base)
+    s.fabric_reset(fabric_first, engine.MIN_FABRIC_RESET)
+    for edge in range(base + 1, s.core_cycles + 1):
+        s.set_marker(edge, 0)
+        s.set_plane(edge, 0)
+    s.positions(lambda edge, plane: [0, 0, 0, 0], first=base + 1)
+    return base + FIRST_TURN, fabric_first + FIRST_ACCESS
+
+
+def run_low_positions(edge, plane):
+    """A different pu_pos0 in every word (an odd multiple of the edge, modulo 2^16); the other pickups vary too."""
+    words = [tfb_model.to_signed16(edge * 40503 + 12345)]
+    for pickup in range(1, 4):
+        words.append(tfb_model.to_signed16(edge * 2654435761 >> (4 * pickup)))
+    return words
+
+
+def core_edge_taking(s, core_edge):
+    """The fabric edge whose change the clk_core edge `core_edge` is the first to take, or None."""
+    fabric_edge = max(0, s.fabric_edge_after_core(core_edge) - 3)
+    while s.core_edge_after_fabric(fabric_edge) <= core_edge:
+        if s.core_edge_after_fabric(fabric_edge) == core_edge:
+            return fabric_edge
+        fabric_edge += 1
+    return None
+
+
+def run_low_gap(s, words, before, marker_edge, turn_len, earliest):
+    """CTRL writes that leave the core's RUN low for `words` words, its last edge about `before` edges before a marker.
+
+    A CTRL write whose address phase ends at fabric edge m takes effect at m + 1.
+    With CTRL = 0 at m and CTRL = 1 at m + k, the first clk_core edges after
+    fabric edges m + 1 and m + k + 1 are a and b: the words sampled at edges
+    a + 1 .. b are processed with RUN low, at the edges a + 2 .. b + 1. The
+    last of these is placed at M - before, M being one of the next three
+    markers from `marker_edge` on, with a not before `earliest`. At 13.333 ns
+    the three markers give every phase. At 12.5 ns a 16-slot turn is exactly
+    20 clk_fabric cycles and three clk_core edges in eight follow no clk_fabric
+    edge, so where the phase does not allow it the nearest distance that does
+    is taken. Returns M, the distance, m and k.
+    """
+    for shift in (0, 1, -1, 2, -2, 3, -3):
+        distance = before + shift
+        candidate = marker_edge
+        for _ in range(3):
+            last_low = candidate - distance
+            high_from = last_low - 1
+            low_from = high_from - words
+            while low_from < earliest:
+                candidate += 2 * turn_len
+                last_low = candidate - distance
+                high_from = last_low - 1
+                low_from = high_from - words
+            falls = core_edge_taking(s, low_from)
+            rises = core_edge_taking(s, high_from)
+            if falls is not None and rises is not None and rises > falls:
+                return candidate, distance, falls - 1, rises - falls
+            candidate += 2 * turn_len
+    raise tfb_model.ScenarioError("%s: no CTRL writes give %d words with RUN low near %d edges before a marker"
+                                  % (s.name, words, before))
+
+
+def run_low_drain(s, base):
+    """RUN low for 1 to 40 words ending just before a clean marker; every valid kick word is a known pickup word.
+
+    A segment from core edge `base` on, after both resets. With a unit path
+    from pu_pos0 to every kicker, kick word k after edge E is the pu_pos0 of
+    edge E - 14 - 2 x FINE_DELAY[k]. Words sampled before RUN fell leave as
+    valid kicks after the marker that primes again, while the datapath must
+    keep them in step with their tags. Returns the last edge that the cases use.
+    """
+    first_turn, first_access = segment_start(s, base)
+    turn_len = 16
+    turn = 2 * turn_len
+    s.turns(first_turn, turn_len)
+    s.positions(run_low_positions, first=base + 1)
+    unit = q(1.0)
+    settings = bank(
+        turn_len,
+        notch=0,
+        vs=[(unit, unit), (0, 0), (0, 0), (0, 0)],
+        fir=[(unit, unit)] + [(0, 0)] * (TAPS - 1),
+        gains=[(unit, unit)] * 4,
+        fine=(0, 1, 2, 7))
+    start(s, settings, not_before=first_access)
+
+    # (words with RUN low, edges from the last of them to the marker); first the single word 8 edges before
+    # it, written as two back-to-back transfers, then single words at every distance from the marker's own
+    # word to beyond the pipeline, pairs at every fourth, then longer periods around the 31-edge drain of
+    # the datapath, at the drain's edge at two distances
+    cases = [(1, 8)]
+    cases += [(1, before) for before in range(-1, 15) if before != 8]
+    cases += [(2, before) for before in range(0, 14, 4)]
+    cases += [(words, before) for words in (3, 4, 6, 8, 10) for before in (2, 5)]
+    cases += [(words, 2) for words in (12, 24, 30, 31, 32, 33, 40)]
+    cases += [(31, 4), (32, 4)]
+
+    # each period once the kicks are steady: priming restarts at the marker, the words are live four
+    # turns later, and the fine delay of 7 slots needs 14 edges more
+    marker_edge = marker(first_primed_marker(first_turn, turn_len), turn_len, 1)
+    earliest = marker(first_primed_marker(first_turn, turn_len), turn_len, 6)
+    placed = set()
+    for words, before in cases:
+        marker_edge, distance, fall, steps = run_low_gap(s, words, before, marker_edge, turn_len, earliest)
+        if (words, distance) in placed:
+            continue
+        placed.add((words, distance))
+        s.write(tfb_model.CTRL, 0, at=fall, expect="OKAY")
+        s.write(tfb_model.CTRL, 1, at=fall + steps, expect="OKAY")
+        earliest = marker_edge + 6 * turn
+        marker_edge += 2 * turn
+    if earliest > s.core_cycles:
+        raise tfb_model.ScenarioError("%s: the cases run past the end (%d)" % (s.name, earliest))
+    return earliest
+
+
+def snapshot_captures(s):
+    """clk_core edges at which the model's core captures a status snapshot in the scenario as it stands.
+
+    The captures follow the request and acknowledge handshake alone, which the
+    core reset leaves running, so stimulus placed after a capture does not move it.
+    """
+    return engine.run(s).core.captures
+
+
+def core_reset_after(s, time, cycles):
+    """A core reset of `cycles` cycles asserted at the first falling clk_core edge at least 0.5 ns after `time`."""
+    edge = tfb_model.core_edge_after(time)
+    while tfb_model.core_fall_time(edge) < time + 500:
+        edge += 1
+    s.core_reset(edge, cycles)
+    return edge
+
+
+def snapshot_reset_case(s, captures, lock_edge, where, cycles):
+    """Lock, a plane slip just before a snapshot capture, and a core reset placed against that snapshot.
+
+    where is "synchronizer" (asserted while the acknowledge is in clk_fabric's
+    synchronizer, before the load), "after_load" (two clk_fabric cycles after
+    the load) or "acknowledge" (the falling clk_core edge right after the
+    acknowledge rises). Returns the edge after which the next case may lock.
+    """
+    s.turns(lock_edge, 512, end=lock_edge + 400)
+    s.read(tfb_model.TURN_COUNT, after_core=lock_edge + 60, expect="OKAY")
+    s.read(tfb_model.STATUS, expect="OKAY")
+
+    # the slip's first error is taken by the capture after the previous one; the words after it err as well
+    capture = next(edge for edge in captures if edge >= lock_edge + 150)
+    previous = captures[captures.index(capture) - 1]
+    slip = capture - 3
+    if slip + 1 <= previous:
+        raise tfb_model.ScenarioError("%s: captures %d and %d are too close for the slip" % (s.name, previous, capture))
+
+    # the acknowledge rises after core edge `capture`; clk_fabric's first stage takes it at `taken` and
+    # loads the snapshot two edges later
+    taken = s.fabric_edge_after_core(capture)
+    if where == "synchronizer":
+        reset_edge = core_reset_after(s, tfb_model.fabric_time(taken), cycles)
+    elif where == "after_load":
+        reset_edge = core_reset_after(s, tfb_model.fabric_time(taken + 4), cycles)
+    else:
+        reset_edge = capture + 1
+        s.core_reset(reset_edge, cycles)
+    for edge in range(slip, reset_edge):
+        s.set_plane(edge, 1 - s.plane[edge])
+
+    # at once after the reset, and once the first snapshot after it is certain; then W1C and a clean read.
+    # The interface's 32-cycle window lets a read so near a core reset show the values from before it or
+    # the reset values, so these reads are compared in full with the specification's handshake: the
+    # snapshot captured before the reset is the one that clk_fabric loads.
+    released = reset_edge + cycles
+    s.read(tfb_model.STATUS, after_core=released + 2, expect="OKAY", exact=True)
+    s.read(tfb_model.TURN_COUNT, expect="OKAY", exact=True)
+    s.read(tfb_model.STATUS, after_core=released + 60, expect="OKAY", exact=True)
+    s.read(tfb_model.TURN_COUNT, expect="OKAY", exact=True)
+    s.write(tfb_model.STATUS, 0x3E, after_core=released + 90, expect="OKAY")
+    s.read(tfb_model.STATUS, after_core=released + 150, expect="OKAY", exact=True)
+    s.read(tfb_model.TURN_COUNT, expect="OKAY", exact=True)
+    return released + 200
+
+
+def snapshot_reset(s, base):
+    """Core resets against a status snapshot that carries a plane error and TURN_COUNT 1.
+
+    A segment from core edge `base` on, after both resets. The core locks at
+    one H marker (TURN_COUNT 1, no commit), and a plane slip raises ERR_PLANE
+    from three edges before a capture until the core reset. The reset is
+    asserted while the acknowledge of that capture is in clk_fabric's
+    synchronizer, two clk_fabric cycles after its load, and, at its minimum
+    length, right after the acknowledge rises. Returns the last edge that the
+    cases use.
+    """
+    first_turn, first_access = segment_start(s, base)
+    s.read(tfb_model.STATUS, not_before=first_access + 40, expect="OKAY")
+    s.write(tfb_model.STATUS, 0x20, expect="OKAY")
+    s.read(tfb_model.STATUS, expect="OKAY")
+
+    captures = snapshot_captures(s)
+    lock_edge = first_turn + 60
+    for where, cycles in (("synchronizer", 6), ("after_load", 6), ("acknowledge", 4)):
+        lock_edge = snapshot_reset_case(s, captures, lock_edge, where, cycles)
+    if lock_edge > s.core_cycles:
+        raise tfb_model.ScenarioError("%s: the cases run past the end (%d)" % (s.name, lock_edge))
+    return lock_edge
 
 RUNS = {
     "workload": workload,

@@ -304,6 +304,13 @@ class Core:
         self.reset_intervals = []
         self.reset_started = None
         self.in_reset = False
+        self.captures = []
+
+        # the core's side of the snapshot handshake has no reset, so that a snapshot
+        # captured before a core reset is the one that clk_fabric loads after it
+        self.snapshot_sync = [0, 0]
+        self.snapshot_ack = 0
+        self.snapshot = ((0, 0, 0, 0, 0), [0, 0, 0, 0, 0])
         self._clear_registers()
 
     def _clear_registers(self):
@@ -315,7 +322,6 @@ class Core:
         self.stage1_mark = 0
         self.run_sync = [0, 0]
         self.request_sync = [0, 0]
-        self.snapshot_sync = [0, 0]
         self.ilk_q = 0
 
         self.locked = False
@@ -331,8 +337,6 @@ class Core:
         self.busy = False
         self.serve_edge = None
         self.commit_ack = 0
-        self.snapshot_ack = 0
-        self.snapshot = ((0, 0, 0, 0, 0), [0, 0, 0, 0, 0])
         self.accumulated = [0, 0, 0, 0, 1]
 
         self.kick_valid = 0
@@ -370,6 +374,7 @@ class Core:
         time = core_time(edge)
         if not rst_n:
             self.reset(time)
+            self._snapshot_in_reset(edge, fabric)
             return
         released = self.reset_sync[1]
         self.reset_sync = [1, self.reset_sync[0]]
@@ -377,6 +382,7 @@ class Core:
             if self.reset_sync[1] and self.in_reset:
                 self.in_reset = False
                 self.reset_intervals.append((self.reset_started, time))
+            self._snapshot_in_reset(edge, fabric)
             self._note_status(time)
             return
 
@@ -398,7 +404,7 @@ class Core:
             self.commit_ack = 1
 
         # status snapshot
-        self._snapshot(events)
+        self._snapshot(edge, events)
         for index in range(len(events)):
             if events[index]:
                 self.events[index].append(time)
@@ -414,16 +420,24 @@ class Core:
         self.word_valid = 1
         self._note_status(time)
 
-    def _snapshot(self, events):
+    def _snapshot(self, edge, events):
         if self.snapshot_sync[1] and not self.snapshot_ack:
             merged = [a | b for a, b in zip(self.accumulated, events)]
             self.snapshot = (self.status_fields(), merged)
             self.accumulated = [0, 0, 0, 0, 0]
             self.snapshot_ack = 1
+            self.captures.append(edge)
             return
         if not self.snapshot_sync[1] and self.snapshot_ack:
             self.snapshot_ack = 0
         self.accumulated = [a | b for a, b in zip(self.accumulated, events)]
+
+    def _snapshot_in_reset(self, edge, fabric):
+        # A capture during the reset takes the reset values. The reset holds the
+        # core-reset event, so the first capture after the release carries it too.
+        self._snapshot(edge, [0, 0, 0, 0, 0])
+        self.accumulated = [0, 0, 0, 0, 1]
+        self.snapshot_sync = [fabric.snapshot_req, self.snapshot_sync[0]]
 
     def _output(self, edge):
         word = self._word(edge - LATENCY_EDGES)

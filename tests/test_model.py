@@ -638,6 +638,55 @@ def test_first_word_after_a_core_reset():
     assert words[7] is not None and words[6] is None
 
 
+
+def held_snapshot_scenario(reset_cycles=4):
+    """A plane error taken by a snapshot capture, and a core reset asserted right after that capture."""
+    s = Scenario("held", core_cycles=700)
+    captures = engine.run(s).core.captures
+    s.turns(100, 512, end=600)
+    capture = next(edge for edge in captures if edge >= 250)
+    for edge in range(capture - 3, capture + 1):
+        s.set_plane(edge, 1 - s.plane[edge])
+    s.core_reset(capture + 1, reset_cycles)
+    taken = s.fabric_edge_after_core(capture)
+    status = s.read(tfb_model.STATUS, at=taken + 3)
+    count = s.read(tfb_model.TURN_COUNT)
+    return s, capture, status, count
+
+
+def test_core_reset_keeps_a_captured_snapshot():
+    s, capture, status, count = held_snapshot_scenario()
+    result = engine.run(s)
+
+    # the snapshot captured before the reset is the one that clk_fabric loads after it
+    assert result.core.captures.count(capture) == 1
+    modelled = result.fabric_outputs[status.address_edge][2]
+    assert modelled & (1 << 1) and modelled & tfb_model.STATUS_LOCKED
+    assert result.fabric_outputs[count.address_edge][2] == 1
+
+    # the interface lets that event be lost and those fields read either value, so the bench masks them
+    assert not status.mask & (1 << 1) and not status.mask & tfb_model.STATUS_LOCKED
+    assert not count.mask & 1
+
+
+def test_capture_in_a_core_reset_takes_the_reset_values():
+    s = Scenario("in_reset", core_cycles=700)
+    s.turns(100, 512, end=600)
+    s.core_reset(300, 40)
+    result = engine.run(s)
+    core = result.core
+
+    # the handshake runs on through the reset, and a capture there takes the reset values
+    inside = [edge for edge in core.captures if 300 <= edge < 340]
+    assert inside
+    read = s.read(tfb_model.TURN_COUNT, at=s.fabric_edge_after_core(inside[-1]) + 3)
+    status = s.read(tfb_model.STATUS)
+    result = engine.run(s)
+    assert result.fabric_outputs[read.address_edge][2] == 0
+    modelled = result.fabric_outputs[status.address_edge][2]
+    assert modelled & (1 << 5) and not modelled & tfb_model.STATUS_LOCKED
+
+
 def test_committed_cases_match_the_model():
     assert gen_cases.main(["--check"]) == 0
 

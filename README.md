@@ -226,8 +226,13 @@ fails on a period without one (specification, Verification).
 
 ## Status
 
-RTL freeze: commit fc932a2. From there on an RTL change needs a reason from a
-report, a review or a failing test, named in its commit message. None since.
+RTL freeze: commit 93d75f7, the mend of two faults that the bench's directed
+cases show on the RTL frozen before it (commit fc932a2): in the `latency`
+run, valid kicks after a short RUN-low period before a clean marker carried
+the words of an earlier edge; in the `review_reset` run, a core reset between
+the status snapshot's capture and its load cleared the snapshot. From there on
+an RTL change needs a reason from a report, a review or a failing test, named
+in its commit message. None since.
 
 ### Release 1.2
 
