@@ -171,8 +171,8 @@ $(BUILD)/detail_route.odb: $(STAMPS)/route.hash
 # electrical and timing repair on the extracted routes; the touched nets routed again
 $(STAMPS)/repair.hash: $(BUILD)/detail_route.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(BUILD)/detail_route.odb $(SRAM_VIEWS) $(FLOW_TCL) \
-		flow/lib/extract.tcl flow/lib/repair.tcl flow/lib/report.tcl flow/lib/regions.tcl flow/lib/diodes.tcl flow/$(BLOCK)/route.tcl \
-		flow/$(BLOCK)/clock.tcl flow/$(BLOCK)/repair.tcl $(FUNC_SDC)
+		flow/lib/extract.tcl flow/lib/repair.tcl flow/lib/report.tcl flow/lib/regions.tcl flow/lib/diodes.tcl flow/lib/droute.tcl \
+		flow/$(BLOCK)/route.tcl flow/$(BLOCK)/clock.tcl flow/$(BLOCK)/repair.tcl $(FUNC_SDC)
 
 $(BUILD)/repaired.odb: $(STAMPS)/repair.hash
 	EXTRACT_STAGE=detail_route $(call openroad_stage,extract_routed,flow/lib/extract.tcl)
@@ -181,8 +181,8 @@ $(BUILD)/repaired.odb: $(STAMPS)/repair.hash
 # antenna repair on the routed wires, filler
 $(STAMPS)/antenna.hash: $(BUILD)/repaired.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(BUILD)/repaired.odb $(REPORTS)/repair_drc.rpt $(SRAM_VIEWS) $(FLOW_TCL) \
-		flow/lib/antenna.tcl flow/lib/registers.tcl flow/lib/regions.tcl flow/lib/diodes.tcl flow/$(BLOCK)/route.tcl \
-		$(FUNC_SDC)
+		flow/lib/antenna.tcl flow/lib/registers.tcl flow/lib/regions.tcl flow/lib/diodes.tcl flow/lib/droute.tcl \
+		flow/$(BLOCK)/route.tcl $(FUNC_SDC)
 
 $(BUILD)/routed.odb: $(STAMPS)/antenna.hash
 	$(call openroad_stage,antenna,flow/lib/antenna.tcl)
@@ -191,7 +191,7 @@ $(BUILD)/routed.odb: $(STAMPS)/antenna.hash
 $(STAMPS)/closure.hash: $(BUILD)/routed.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(BUILD)/routed.odb $(SRAM_VIEWS) $(FLOW_TCL) \
 		flow/lib/extract.tcl flow/lib/repair.tcl flow/lib/report.tcl flow/lib/regions.tcl flow/lib/diodes.tcl \
-		flow/$(BLOCK)/route.tcl flow/$(BLOCK)/clock.tcl flow/$(BLOCK)/repair.tcl $(FUNC_SDC)
+		flow/lib/droute.tcl flow/$(BLOCK)/route.tcl flow/$(BLOCK)/clock.tcl flow/$(BLOCK)/repair.tcl $(FUNC_SDC)
 
 # Up to three rounds, each on the extraction of the one before; a round with
 # nothing left to repair keeps its database (flow/lib/repair.tcl).

@@ -40,7 +40,7 @@ $(ECO_BLOCK)/setup.tcl: make/eco.mk
 $(ECO_STAMPS)/eco.hash: $(ECO_BLOCK)/setup.tcl $(ECO_BASE)/final.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(ECO_BASE)/final.odb $(ECO_BASE)/final.spef $(ECO_SRAM_VIEWS) $(ECO_TCL) \
 		flow/lib/eco.tcl flow/lib/report.tcl flow/lib/scan.tcl flow/lib/regions.tcl flow/lib/diodes.tcl \
-		flow/lib/extract.tcl flow/lib/repair.tcl flow/$(DESIGN)/eco_pin_order.txt $(ECO_FUNC_SDC)
+		flow/lib/droute.tcl flow/lib/extract.tcl flow/lib/repair.tcl flow/$(DESIGN)/eco_pin_order.txt $(ECO_FUNC_SDC)
 
 # The ECO, then up to two of the base's later closing rounds on its
 # extraction: its reroutes and diode rounds moved ahb_hrdata[0] from +0.022

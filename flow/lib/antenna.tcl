@@ -1,4 +1,5 @@
 source flow/lib/common.tcl
+source flow/lib/droute.tcl
 source flow/lib/registers.tcl
 source flow/lib/regions.tcl
 source flow/lib/diodes.tcl
@@ -78,7 +79,7 @@ for {set round 1} {$round <= 2} {incr round} {
     }
     puts "antenna round $round: [llength $reroute] nets routed again"
     global_route -congestion_iterations 50 -allow_congestion -verbose
-    detailed_route -output_drc $::report_dir/route_drc.rpt -droute_end_iter $::route_iterations -verbose 1
+    detailed_route_round -output_drc $::report_dir/route_drc.rpt -droute_end_iter $::route_iterations -verbose 1
 }
 check_antennas -report_file $::report_dir/route_antennas.txt
 

@@ -1,4 +1,5 @@
 source flow/lib/common.tcl
+source flow/lib/droute.tcl
 source flow/lib/report.tcl
 source flow/lib/scan.tcl
 source flow/lib/regions.tcl
@@ -959,7 +960,7 @@ foreach net $touched {
 close $handle
 global_route -end_incremental -allow_congestion -verbose
 log_step "detailed route"
-detailed_route -output_drc $::report_dir/eco_drc.rpt -droute_end_iter $::route_iterations -verbose 1
+detailed_route_round -output_drc $::report_dir/eco_drc.rpt -droute_end_iter $::route_iterations -verbose 1
 
 # antennas on the nets that the eco touched or that the router laid out anew
 # The base flow's diodes go beside each gate pin over the ratio on a touched
@@ -995,7 +996,7 @@ for {set round 1} {1} {incr round} {
     }
     connect_supplies
     global_route -end_incremental -allow_congestion -verbose
-    detailed_route -output_drc $::report_dir/eco_drc.rpt -droute_end_iter $::route_iterations -verbose 1
+    detailed_route_round -output_drc $::report_dir/eco_drc.rpt -droute_end_iter $::route_iterations -verbose 1
 }
 set own_violations [llength $own]
 

@@ -1,4 +1,5 @@
 source flow/lib/common.tcl
+source flow/lib/droute.tcl
 source flow/lib/report.tcl
 source flow/lib/regions.tcl
 source flow/lib/diodes.tcl
@@ -369,7 +370,7 @@ foreach {layer adjustment} $::route_layer_adjustments {
 }
 global_route -congestion_iterations 50 -allow_congestion -verbose
 log_step "detailed route"
-detailed_route -output_drc $::report_dir/${prefix}_drc.rpt -droute_end_iter $::route_iterations -verbose 1
+detailed_route_round -output_drc $::report_dir/${prefix}_drc.rpt -droute_end_iter $::route_iterations -verbose 1
 
 # the closing round: antennas on the nets it routed again, then filler
 # Up to three diode rounds: a round's own reroute can put a net just over
@@ -394,7 +395,7 @@ if {$fillers > 0} {
             }
         }
         global_route -congestion_iterations 50 -allow_congestion -verbose
-        detailed_route -output_drc $::report_dir/${prefix}_drc.rpt -droute_end_iter $::route_iterations -verbose 1
+        detailed_route_round -output_drc $::report_dir/${prefix}_drc.rpt -droute_end_iter $::route_iterations -verbose 1
     }
     filler_placement $::filler_masters
     connect_supplies
