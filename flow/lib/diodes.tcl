@@ -52,7 +52,12 @@ proc remove_diodes_on_nets {nets} {
 proc repair_antennas_placed {stage iterations margin} {
     set block [ord::get_db_block]
     set unplaced {}
-    if {[catch {repair_antennas $::antenna_diode -iterations $iterations -ratio_margin $margin} message]} {
+    # -allow_congestion: OpenROAD 26Q2's repair puts jumpers on some nets and
+    # diodes on the rest, and the incremental route after the diodes stopped on
+    # congestion (GRT-0232) in the compact's first build of the mended RTL,
+    # whose global route had no overflow before the repair; the detailed
+    # route and the antenna stage judge the real wires.
+    if {[catch {repair_antennas $::antenna_diode -iterations $iterations -ratio_margin $margin -allow_congestion} message]} {
         puts "antenna repair: $message"
         catch {tee -quiet -variable placement_log {detailed_placement}}
         set unplaced [remove_named_diodes $stage $placement_log]

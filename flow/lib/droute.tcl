@@ -28,14 +28,19 @@ proc detailed_route_round {args} {
         set destroyed 0
         set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
         foreach {line pin} $pins {
-            # the message escapes the brackets of the instance's name
-            set name [string map {"\\" ""} $pin]
-            set slash [string last "/" $name]
-            set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+            # the database keeps the escaped brackets of the instance's name,
+            # as the message gives it; the name without them is tried second
+            set slash [string last "/" $pin]
+            set inst_name [string range $pin 0 [expr {$slash - 1}]]
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} {
+                set inst [$block findInst [string map {"\\" ""} $inst_name]]
+            }
             if {$inst eq "NULL"} {
                 fail "detailed route: no instance for the pin $pin"
             }
-            set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+            set name [$inst getName]
+            set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
             if {$iterm eq "NULL"} {
                 fail "detailed route: no terminal for the pin $pin"
             }
