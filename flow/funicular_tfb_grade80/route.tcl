@@ -1,5 +1,14 @@
-# The grade's routing settings: the compact's, with the change below.
+# The grade's routing settings: the compact's, with the changes below.
 source flow/funicular_tfb_compact/route.tcl
+
+# Global routing uses every met3 track (the base holds back 10%). With them
+# held back, the grade's first global route on the mended RTL was one track
+# over in 10 tiles (met3 11 of 10 in the north spine, met2 16 of 15 along
+# u_dl1's top edge, 24 more at SRAM edges), and the repair's incremental
+# routes then made no progress in 35 minutes; with them freed the same
+# placement routed with no tile over and setup read -2.740 ns before the
+# repair, against -3.363.
+set route_layer_adjustments {met1 0.5 met2 0.0 met3 0.0 met4 0.0}
 
 # East channel beside u_fir.g_hist[1]
 # The nets from NOTCH in the south spine to the FIR in the north spine go
