@@ -190,7 +190,8 @@ $(BUILD)/routed.odb: $(STAMPS)/antenna.hash
 
 # closing round of the repair on the extracted routes after the antenna stage
 # A block may give its closing rounds settings of their own (CLOSURE_TCL, set
-# by the compact and the grade): they then read a block folder that make
+# by the compact and the grade to flow/lib/closing_moves.tcl): they then read
+# a block folder that make
 # generates, whose files source the block's and whose repair settings add
 # that file; no earlier stage reads it.
 CLOSURE_TCL ?=

@@ -16,7 +16,7 @@ ECO_BLOCK := $(ECO_BUILD)/block
 ECO_BLOCK_FILES := setup.tcl clock.tcl route.tcl repair.tcl
 ECO_ENV := BUILD_DIR=$(ECO_BUILD) BLOCK_DIR=$(ECO_BLOCK) VIEWS_DIR=$(ECO_VIEWS) ECO_BASE=$(ECO_BASE)
 ECO_TCL := flow/lib/common.tcl $(addprefix flow/$(DESIGN)/,$(ECO_BLOCK_FILES)) flow/$(DESIGN)/eco.tcl \
-	flow/$(DESIGN)/eco_repair.tcl
+	flow/$(DESIGN)/eco_repair.tcl flow/lib/closing_moves.tcl
 
 define eco_stage
 	$(ECO_ENV) $(OPENROAD) $(2) > $(ECO_LOGS)/$(1).log 2>&1 \
