@@ -374,19 +374,19 @@ at 46% starting utilization, as a 3:2 rectangle:
      - Value
      - Source
    * - standard-cell area with scan flops
-     - 285,835 um2
+     - 286,026 um2
      - linked netlist, frozen RTL
    * - SRAM area, nine macros of 683.10 x 416.54 um
      - 2,560,846 um2
      - SRAM view
    * - core area at 46%
-     - 6,188,438 um2, drawn 3,046.58 x 2,031.84 um (46.0%)
+     - 6,191,098 um2, drawn 3,047.04 x 2,031.84 um (45.98%)
      - width = 1.5 x height
    * - core margins
      - 10.12 um west and east, 10.88 um south and north
      - whole sites and rows, room for the pins
    * - die
-     - 3,066.82 x 2,053.60 um = 6.298 mm2
+     - 3,067.28 x 2,053.60 um = 6.299 mm2
      - core and margins
 
 The die is fixed at RTL freeze; the outline goal of the specification's
@@ -987,7 +987,7 @@ The rule is the base's with 65% in place of 46%.
      - Value
      - Source
    * - standard-cell area with scan flops, and SRAM area
-     - 285,835 and 2,560,846 um2
+     - 286,026 and 2,560,846 um2
      - linked netlist, SRAM view
    * - core area at 65%
      - 4,379,510 um2, drawn 2,563.12 x 1,708.16 um (65.02%)

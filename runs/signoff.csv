@@ -1,20 +1,20 @@
 name,figure,value
 funicular_tfb,bench_cycles_per_slot,2
 funicular_tfb,bench_latency_cycles,15
-funicular_tfb,cell_area_um2,358391
-funicular_tfb,core_area_um2,6.19016e+06
-funicular_tfb,die_area_um2,6.29802e+06
-funicular_tfb,excepted_endpoints,2256
+funicular_tfb,cell_area_um2,360366
+funicular_tfb,core_area_um2,6.1911e+06
+funicular_tfb,die_area_um2,6.29897e+06
+funicular_tfb,excepted_endpoints,2248
 funicular_tfb,exceptions,17
-funicular_tfb,hold_slack_ns,0.082846
+funicular_tfb,hold_slack_ns,0.095045
 funicular_tfb,max_delays_ns,12
 funicular_tfb,period_ns,13.333
-funicular_tfb,power_mw,160.014
-funicular_tfb,setup_slack_ns,0.017491
-funicular_tfb,synth_cells,43491
+funicular_tfb,power_mw,161.406
+funicular_tfb,setup_slack_ns,0.030493
+funicular_tfb,synth_cells,43861
 funicular_tfb,throughput_mslots,37.5009
-funicular_tfb,timed_endpoints,15727
-funicular_tfb,wire_length_um,2.38536e+06
+funicular_tfb,timed_endpoints,15715
+funicular_tfb,wire_length_um,2.44484e+06
 funicular_tfb_compact,bench_cycles_per_slot,2
 funicular_tfb_compact,bench_latency_cycles,15
 funicular_tfb_compact,cell_area_um2,339743
@@ -33,34 +33,34 @@ funicular_tfb_compact,timed_endpoints,15713
 funicular_tfb_compact,wire_length_um,1.96996e+06
 funicular_tfb_eco,bench_cycles_per_slot,2
 funicular_tfb_eco,bench_latency_cycles,15
-funicular_tfb_eco,cell_area_um2,370828
-funicular_tfb_eco,core_area_um2,6.19016e+06
-funicular_tfb_eco,die_area_um2,6.29802e+06
-funicular_tfb_eco,eco_cells_disturbed,1013
-funicular_tfb_eco,excepted_endpoints,2256
+funicular_tfb_eco,cell_area_um2,360113
+funicular_tfb_eco,core_area_um2,6.1911e+06
+funicular_tfb_eco,die_area_um2,6.29897e+06
+funicular_tfb_eco,eco_cells_disturbed,733
+funicular_tfb_eco,excepted_endpoints,2248
 funicular_tfb_eco,exceptions,17
-funicular_tfb_eco,hold_slack_ns,0.083135
+funicular_tfb_eco,hold_slack_ns,0.086835
 funicular_tfb_eco,max_delays_ns,12
 funicular_tfb_eco,period_ns,13.333
-funicular_tfb_eco,power_mw,162.231
-funicular_tfb_eco,setup_slack_ns,0.08195
-funicular_tfb_eco,synth_cells,43491
+funicular_tfb_eco,power_mw,160.066
+funicular_tfb_eco,setup_slack_ns,0.036897
+funicular_tfb_eco,synth_cells,43861
 funicular_tfb_eco,throughput_mslots,37.5009
-funicular_tfb_eco,timed_endpoints,15727
-funicular_tfb_eco,wire_length_um,2.60248e+06
+funicular_tfb_eco,timed_endpoints,15715
+funicular_tfb_eco,wire_length_um,2.4199e+06
 funicular_tfb_grade80,bench_cycles_per_slot,2
 funicular_tfb_grade80,bench_latency_cycles,15
-funicular_tfb_grade80,cell_area_um2,341374
+funicular_tfb_grade80,cell_area_um2,345116
 funicular_tfb_grade80,core_area_um2,4.37822e+06
 funicular_tfb_grade80,die_area_um2,4.46901e+06
 funicular_tfb_grade80,excepted_endpoints,2248
 funicular_tfb_grade80,exceptions,17
-funicular_tfb_grade80,hold_slack_ns,0.088938
+funicular_tfb_grade80,hold_slack_ns,0.052886
 funicular_tfb_grade80,max_delays_ns,12
 funicular_tfb_grade80,period_ns,12.5
-funicular_tfb_grade80,power_mw,161.67
-funicular_tfb_grade80,setup_slack_ns,0.123023
-funicular_tfb_grade80,synth_cells,43491
+funicular_tfb_grade80,power_mw,162.72
+funicular_tfb_grade80,setup_slack_ns,0.144098
+funicular_tfb_grade80,synth_cells,43861
 funicular_tfb_grade80,throughput_mslots,40
 funicular_tfb_grade80,timed_endpoints,15717
-funicular_tfb_grade80,wire_length_um,1.95298e+06
+funicular_tfb_grade80,wire_length_um,2.00408e+06
