@@ -56,8 +56,8 @@ datapath that is never gated, so no test at the ports can tell it apart,
 and it stays a survivor. The four-state reset check passes in both release
 orders.
 
-Flow: four stops on this machine's tools
-----------------------------------------
+Flow: stops on this machine's tools
+-----------------------------------
 
 The layouts were built from an empty build folder in a clean clone (build
 at 93d75f7 and the later flow commits below, the lock compared through the
@@ -67,8 +67,8 @@ configuration and on every rerun. The RTL before the mend gives 43,464 with
 these tools (43,491 in run 28): u_ctrl grows by 116 cells (the drain counter,
 five flops, and its enable), u_kick by 348 and u_fir falls by 99, the
 multipliers' mapping moving with the changed enables.
-Four stages stopped on the first builds, each mended in the flow library or
-the grade's settings, and every configuration was then built again from the
+Stages stopped on the first builds, each mended in the flow library or a
+block's settings, and every configuration was then built again from the
 stage that changed:
 
 - Detailed routing of the base stopped on GRT-0234 (a net named in the
@@ -99,6 +99,19 @@ stage that changed:
   met3's 10% held-back tracks freed for the grade the same placement routed
   with no tile over and setup -2.740 ns before the repair against -3.363
   (e517c40).
+- Closing rounds after the first crashed OpenROAD inside repair_timing on
+  databases that an earlier round had routed again: the compact's second
+  round in buffer removal (signal 11 in grt::GlobalRouter::getPinGridPositions),
+  the ECO's third in a pin swap (in grt::GlobalRouter::addDirtyNet); without
+  those moves and gate cloning (``flow/lib/closing_moves.tcl``, read by the
+  compact's, the grade's and the ECO's closing rounds through a block folder
+  that make generates, 9589207 and 7a6ab17) the compact's second round
+  crashed in rebuffering and then, by sizing alone, in swapMaster. The
+  compact's later rounds now leave timing repair out while setup and hold
+  meet the closing floors (``flow/funicular_tfb_compact/closing_rounds.tcl``,
+  5a1f3bc and 6d1eb6f): one endpoint at +0.046 ns stood against the
+  repair's 0.05 ns margin, above the 0.01 ns floor. The base's closing
+  rounds ran clean and their files and stamps are unchanged.
 
 Base revision
 -------------
@@ -173,3 +186,21 @@ likeliest cause of the detours; it was the one change that removed the
 first global route's overflow, and no build with another remedy was made in
 this run. The grade's release 1.2 layout (run 28) was drawn from the RTL
 before the mend and is not the frozen RTL's.
+
+ECO revision
+------------
+
+Built on the base's final database (``make eco``: the ECO stage, then two
+closing rounds, the second finding nothing left) and signed off with its
+project checks (``make eco-signoff SIGNOFF_ARGS=--record``): SIGNOFF PASS, 30
+groups, recorded (``signoff_eco.txt``). Setup +0.037 ns at ss
+(``ahb_hrdata[7]``), hold +0.087 ns at ff, static drop 0.500% and 0.623%,
+clock slew 145.0 ps at tt, power 160.07 mW; frozen group: no change to the
+logic, ports, outline or clock tree; 733 instances disturbed by sign-off's
+count, 763 by ``scripts/compare_revisions.py`` (278 clock buffers, 58 clock
+inverters, 175 clock gates and 9 SRAMs identical; ``compare_revisions_eco.txt``).
+The 70 moved port registers hang on the six ECO leaves at 2.289 to 2.337 ns
+at ss against a 2.590 ns mean, clock slew 100.3 to 111.7 ps at tt
+(``eco_leaves_eco.txt``); clk_core insertion 2.904 ns at ss; pins in the
+zone and the pin-order file's order (``pin_edges_eco.txt``); SRAM read nets
+21.9 um at most, unbuffered; the eight scan chains flush.
