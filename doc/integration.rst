@@ -8,13 +8,17 @@ windows. It is delivered in two revisions with the same die, logic, clock
 tree, SRAM placements and power grid. The base revision is for the first
 stepping, and the ECO revision, with the kicker bus moved to the north edge
 and tighter port budgets, is for the next. Both are signed off in release
-1.0 (run 22), and the figures below are that run's. Release 1.1 adds the
+1.3 (run 29), and the figures below are that run's. Release 1.1 adds the
 compact derivative: the same logic, with the ECO revision's pins and port
 budgets, in a die of 4.47 mm2 in place of 6.30 mm2, with a floorplan, clock
-trees and power grid of its own. Its figures are those of runs 24 and 25,
-which gave the same layout byte for byte. Release 1.2 adds the compact's
-80 MHz speed grade, for a ring with 25 ns bunch spacing, in the same die
-with the same pins (section 80 MHz speed grade, run 28).
+trees and power grid of its own. Release 1.2 adds the compact's 80 MHz
+speed grade, for a ring with 25 ns bunch spacing, in the same die with the
+same pins (section 80 MHz speed grade). The compact's and the grade's
+layouts of the RTL frozen in release 1.3 are not signed off (run 29: both
+fail sign-off's electrical and clocks groups); their figures below are
+those of their release 1.1 and 1.2 layouts (runs 24, 25 and 28), which
+were drawn from the RTL before release 1.3's mend, and stand for guidance
+only until the derivatives are signed off again.
 
 Revisions
 ---------
@@ -27,7 +31,7 @@ Revisions
      - ECO revision
      - Compact derivative
    * - die
-     - 3,066.82 x 2,053.60 um
+     - 3,067.28 x 2,053.60 um
      - the same
      - 2,583.36 x 1,729.92 um
    * - ``pu_pos*``, ``pu_plane``, ``turn_mark``
@@ -53,9 +57,10 @@ Revisions
      - final
      - final, the ECO revision's constraints
    * - state
-     - signed off, release 1.0 (run 22)
-     - signed off, release 1.0 (run 22)
-     - signed off, release 1.1 (run 25)
+     - signed off, release 1.3 (run 29)
+     - signed off, release 1.3 (run 29)
+     - release 1.1 (run 25) of the RTL before the mend; not signed off on
+       the frozen RTL (run 29)
 
 The ECO revision moves the 70 ports of the kicker bus and the interlock
 return, with their port registers and port buffers, and repairs timing on the
@@ -132,8 +137,9 @@ The block's clock insertion is inside every port budget and inside every arc
 of its Liberty views, so the top does not add it again. The top's own tree
 must deliver each clock to the block's pin with the skew that the top's
 budgets to the pickups and kickers allow. The insertion from the pin to the
-register and SRAM clock pins was measured on run 22 with sign-off's
-parasitics, as the latest rising arrival with the SDC's derates.
+register and SRAM clock pins was measured on run 29 for the two revisions
+and on run 25 for the compact, with sign-off's parasitics, as the latest
+rising arrival with the SDC's derates.
 
 .. list-table::
    :header-rows: 1
@@ -143,34 +149,34 @@ parasitics, as the latest rising arrival with the SDC's derates.
      - ECO revision (min / mean / max)
      - Compact derivative (min / mean / max)
    * - clk_core, ss_100C_1v60
-     - 1.991 / 2.527 / 2.698 ns
-     - 1.991 / 2.523 / 2.685 ns
+     - 2.224 / 2.593 / 2.909 ns
+     - 2.223 / 2.590 / 2.904 ns
      - 2.041 / 2.554 / 2.862 ns
    * - clk_core, tt_025C_1v80
-     - 1.148 / 1.452 / 1.587 ns
-     - 1.148 / 1.450 / 1.579 ns
+     - 1.287 / 1.493 / 1.718 ns
+     - 1.288 / 1.492 / 1.715 ns
      - 1.143 / 1.458 / 1.652 ns
    * - clk_core, ff_n40C_1v95
-     - 0.792 / 0.994 / 1.088 ns
-     - 0.792 / 0.992 / 1.083 ns
+     - 0.876 / 1.023 / 1.172 ns
+     - 0.876 / 1.023 / 1.171 ns
      - 0.775 / 0.994 / 1.126 ns
    * - clk_fabric, ss_100C_1v60
-     - 1.937 / 2.166 / 2.297 ns
-     - 1.928 / 2.162 / 2.295 ns
+     - 2.100 / 2.247 / 2.408 ns
+     - 2.107 / 2.248 / 2.404 ns
      - 2.097 / 2.251 / 2.386 ns
    * - clk_fabric, tt_025C_1v80
-     - 1.080 / 1.223 / 1.300 ns
-     - 1.075 / 1.221 / 1.299 ns
+     - 1.179 / 1.274 / 1.363 ns
+     - 1.184 / 1.277 / 1.369 ns
      - 1.169 / 1.268 / 1.347 ns
    * - clk_fabric, ff_n40C_1v95
-     - 0.735 / 0.836 / 0.889 ns
-     - 0.732 / 0.835 / 0.889 ns
+     - 0.800 / 0.867 / 0.923 ns
+     - 0.805 / 0.870 / 0.928 ns
      - 0.790 / 0.858 / 0.908 ns
 
 The specification's limit on clk_core insertion is 3.0 ns at ss. The ECO
 revision keeps every clock buffer and gate. Its 70 moved port registers join
-the six ECO leaves of the kick stage's last rank, which arrive at 2.053 to
-2.224 ns at ss with them, against a mean of 2.524 ns. The compact's tree is
+the six ECO leaves of the kick stage's last rank, which arrive at 2.289 to
+2.337 ns at ss with them, against a mean of 2.590 ns. The compact's tree is
 its own: its 66 kick port registers and the 66 registers of the last rank
 hang on nine such leaves from the clock stage on, about 2.15 ns at ss
 against a 2.55 ns mean (the flow's final report), and its latest clk_core
@@ -206,20 +212,20 @@ rail.
      - ECO revision
      - Compact derivative
    * - power (sign-off's power group)
-     - 160.0 mW
-     - 162.2 mW
+     - 161.4 mW
+     - 160.1 mW
      - 156.1 mW
    * - worst static drop, ``vccd1``
-     - 9.7 mV, 0.54%
-     - 10.7 mV, 0.59%
+     - 9.4 mV, 0.52%
+     - 9.0 mV, 0.50%
      - 17.2 mV, 0.95%
    * - worst static drop, ``vssd1``
-     - 9.3 mV, 0.52%
-     - 15.5 mV, 0.86%
+     - 17.0 mV, 0.94%
+     - 11.2 mV, 0.62%
      - 10.9 mV, 0.61%
    * - left for the top within 3%
-     - 2.46% on ``vccd1``, 2.48% on ``vssd1``
-     - 2.41% on ``vccd1``, 2.14% on ``vssd1``
+     - 2.48% on ``vccd1``, 2.06% on ``vssd1``
+     - 2.50% on ``vccd1``, 2.38% on ``vssd1``
      - 2.05% on ``vccd1``, 2.39% on ``vssd1``
 
 The compact's worst ``vccd1`` node lies at the west end of the south spine
@@ -236,11 +242,11 @@ parasitics, with the activity of the testbench's workload run. It includes
 the SRAMs' own Liberty power, and the analysis power is added on top. The
 figure is an estimate, because the SRAMs' power is only what their Liberty
 and the 8 mW give, and the activity comes from a simulation without cell
-delays, which leaves out glitch power. The figures below are from run 22's
+delays, which leaves out glitch power. The figures below are from run 29's
 sign-off power group of each revision and run 24's of the compact, summed by
-``scripts/power_breakdown.py``. The compact's standard cells draw 3.9 mW
+``scripts/power_breakdown.py``. The compact's standard cells draw 5.3 mW
 less than the base's, almost all of it in the combinational and buffer class,
-since its wires are 1.97 m long against 2.39 m.
+since its wires are 1.97 m long against 2.44 m.
 
 .. list-table::
    :header-rows: 1
@@ -250,48 +256,48 @@ since its wires are 1.97 m long against 2.39 m.
      - ECO revision
      - Compact derivative
    * - combinational logic and other buffers
-     - 30.21 mW
-     - 32.32 mW
+     - 31.59 mW
+     - 30.30 mW
      - 26.80 mW
    * - flops
-     - 11.41 mW
-     - 11.39 mW
+     - 11.35 mW
+     - 11.29 mW
      - 11.31 mW
    * - clock buffers and inverters
-     - 7.98 mW
-     - 8.11 mW
+     - 8.06 mW
+     - 8.06 mW
      - 7.58 mW
    * - clock gates
      - 0.90 mW
      - 0.90 mW
      - 0.88 mW
    * - standard cells
-     - 50.50 mW
-     - 52.72 mW
+     - 51.90 mW
+     - 50.56 mW
      - 46.57 mW
    * - SRAMs, from their Liberty
      - 37.51 mW
      - 37.51 mW
      - 37.51 mW
    * - sum of the table
-     - 88.01 mW
-     - 90.23 mW
+     - 89.41 mW
+     - 88.07 mW
      - 84.08 mW
    * - SRAM analysis power, 9 x 8 mW
      - 72.00 mW
      - 72.00 mW
      - 72.00 mW
    * - power (sign-off's power group)
-     - 160.01 mW
-     - 162.23 mW
+     - 161.41 mW
+     - 160.07 mW
      - 156.08 mW
 
 The classes go by cell master, so the clock class also holds the ``clkbuf``
 and ``clkinv`` cells that synthesis and repair placed on data nets.
 Sign-off's report counts only the clock trees and their gates as clock
-power, 8.25 mW in the base and 8.29 mW in the ECO revision. The ECO
-revision's additional 2.2 mW is almost all in the combinational and buffer
-class (2.1 mW).
+power, 8.49 mW in each revision. The ECO revision draws 1.3 mW less
+than the base, almost all of it in the combinational and buffer class
+(1.3 mW).
 
 Hand-off views
 --------------
@@ -356,7 +362,10 @@ layout run 25 repeated byte for byte.
 ------------------
 
 The grade (``funicular_tfb_grade80``) runs the compact derivative's logic at
-a 12.5 ns clk_core period, 40 M slots/s at two cycles a slot. Its die,
+a 12.5 ns clk_core period, 40 M slots/s at two cycles a slot. Its layout of
+the frozen RTL is not signed off (run 29); the figures in this section are
+those of its release 1.2 layout (run 28), drawn from the RTL before the
+mend. Its die,
 pins, pin order, supplies and abstract outline are the compact's, so the
 top places either in the same slot. It serves a bunch clock of at most
 40.000 MHz, with clk_core at most 80.000 MHz at the block's pin, over the

@@ -1574,7 +1574,18 @@ channel, and their shortest detours hug the SRAM's west edge, where met2 is
 full at the north-west corner. Global routing then put whole runs on met4,
 one over in a column of tiles, while the channel was nearly empty, so the
 two routing tiles beside that edge keep half their met2 and met4 tracks and
-the detours spread into the channel.
+the detours spread into the channel. Global routing counts every met3 track
+(the base holds 10% back): on the mended RTL the grade's first global route
+was one track over in 10 tiles with them held back, and the repair's
+incremental routes stalled against the overflow. The layout so built is not
+signed off (run 29: slew and clk_fabric port skew), and counting every met3
+track is the likeliest cause of the detours that its detailed route took.
+
+The closing rounds of the compact and the grade leave buffer removal, pin
+swaps and gate cloning out of their timing repair, and the compact's second
+and third rounds leave timing repair out while setup and hold meet the
+closing floors: those moves crashed the router's database callbacks
+(OpenROAD 26Q2) on databases that an earlier round had routed again.
 
 The repair after detailed routing buffers by the placement's estimate of a
 net, so it does not see a net that the router took far round; two such nets

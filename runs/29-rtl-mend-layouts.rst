@@ -204,3 +204,24 @@ at ss against a 2.590 ns mean, clock slew 100.3 to 111.7 ps at tt
 (``eco_leaves_eco.txt``); clk_core insertion 2.904 ns at ss; pins in the
 zone and the pin-order file's order (``pin_edges_eco.txt``); SRAM read nets
 21.9 um at most, unbuffered; the eight scan chains flush.
+
+Compact derivative: not signed off
+----------------------------------
+
+Built from an empty folder to GDS, its closing rounds again after each of
+the crash mends above (6d1eb6f), and signed off with ``--record``: SIGNOFF
+FAIL on two groups, every other group passing (``signoff_compact.txt``):
+
+- electrical: 15 pins over the 1.0 ns slew limit at ss (worst ``wire710/A``
+  1.834 ns, ``wire828/A`` 1.643 ns), three at tt;
+- clocks: clock slew 155.7 ps at tt on 24 register clock pins of
+  ``u_vs.u_lane1``'s coefficient registers, against 150 ps.
+
+Stage by stage (setup at ss on the flow's figures): global route with no
+tile over, -2.337 ns before its repair; repair after detailed routing
++0.105 ns; closing round 1 from -0.306 ns to +0.046 ns extracted; rounds 2
+and 3 found 15 electrical violations, which their electrical repair left
+(four cells resized), and left timing alone at +0.046 and +0.045 ns. The
+flow's final report gives clk_fabric a 2.767 ns latest sink against 2.345
+ns after the clock trees. The nets over the slew limit are those that the
+rounds' repair does not mend on the routed database, as in the grade.

@@ -41,3 +41,7 @@ run,commit,stage,fir_taps,cells_synth,setup_wns_ns,setup_tns_ns,hold_wns_ns,over
 27a-grade80-first-build,d697683,GDS and whole sign-off run (grade80; not recorded),5,43491,0.355,0.000,0.088,0,0,66.29,SIGNOFF FAIL: electrical (two detoured FINE_DELAY shadow nets at 1.604 and 1.076 ns slew at ss) and record (no row yet); every other group and every project check passes; IR 0.707% vccd1 with the halo feeds; 161.71 mW; insertion 2.829 ns
 27b-grade80-tap-plan,eff957d,global route (grade80; scratch build),5,43491,,,,54,,65.02,coefficient registers beside their multipliers: placed -0.903 ns (27a -0.806) but 12 tiles over and 31 at SRAM edges at global route; not kept
 28-release-1.2,e0e545e,make signoff --record from an empty build/ for four configurations; make release,5,43491,0.123,0.000,0.089,0,0,66.29,grade80 SIGNOFF PASS (29 groups: setup +0.123 ns; kick outputs +0.359 ns; hold +0.089 ns; IR 0.692%; 161.67 mW; insertion 2.828 ns); base (29) and ECO (30) and compact (29) SIGNOFF PASS with run 25's figures and DEF and netlists unchanged
+29-base,3e1a19f,make gds from an empty build/ and make signoff-base --record (mended RTL); release bars,5,43833,0.030,0.000,0.095,0,0,47.18,SIGNOFF PASS (29 groups; release 30): setup +0.030 ns at ahb_hrdata[7]; hold +0.095 ns; IR 0.94% vssd1; 161.41 mW; insertion 2.909 ns
+29-eco,7a6ab17,make eco on run 29's base and make eco-signoff --record,5,43833,0.037,0.000,0.087,,0,47.18,SIGNOFF PASS (30 groups): setup +0.037 ns; hold +0.087 ns; 733 disturbed; 160.07 mW; clock cells identical
+29-compact,6d1eb6f,make compact-gds from an empty folder and make compact-signoff --record,5,43833,,,,0,0,,SIGNOFF FAIL: electrical (15 pins over the slew limit at ss; worst 1.834 ns) and clocks (clock slew 155.7 ps at tt); not signed off
+29-grade80,7a6ab17,make grade80-gds from an empty folder and make grade80-signoff --record,5,43833,0.144,0.000,0.053,0,0,,SIGNOFF FAIL: electrical (32 pins over the slew limit at ss; worst 1.237 ns) and clocks (clk_fabric port skew 0.813 ns); not signed off

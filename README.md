@@ -71,44 +71,31 @@ unless another source is named.
 
 `funicular_tfb_compact` is the same logic, the frozen netlist with nine
 SRAMs, in a smaller outline for a chip that carries two instances: a 3:2 die
-at 65% starting utilization, 4.469 mm² against the released 6.298 mm², with
+at 65% starting utilization, 4.469 mm² against the revisions' 6.299 mm², with
 the ECO revision's pin plan and final port budgets from its first layout.
 Its floorplan, clock trees and power grid are its own (specification,
 Compact derivative); the flow library is shared.
 
-<img src="runs/24-compact-first-sign-off/final_compact.png" alt="compact derivative, final layout" width="640">
+**Not signed off on the frozen RTL.** Its layout of the RTL frozen at
+93d75f7 (run 29) gives SIGNOFF FAIL on two groups, every other group
+passing: electrical (15 pins over the 1.0 ns slew limit at ss, worst
+`wire710/A` 1.834 ns) and clocks (clock slew 155.7 ps at tt on 24 register
+clock pins of `u_vs.u_lane1`, against 150 ps). Release 1.1 signed off a
+compact layout (runs 24 and 25) drawn from the RTL before the mend, which
+is no longer the frozen RTL's. See Status, Open.
 
-*The compact derivative's final layout (runs 24 and 25, the same DEF byte
-for byte). The nine SRAMs stand in three columns of three. The delay
-lines face the south spine, where the vector sum (purple) lies beside the
-pickup pins (black, west edge), with NOTCH at its east end; the FIR histories face the north spine, where the FIR
-(dark green) lies, and the history chain ends in the north-west beside the
-kick stage (magenta). The kick stage fills the west channel's north half
-under the kicker and interlock pins (red, north edge), with its port
-registers (u_io_out, blue) in rows just under them. The AHB-Lite pins and
-clocks are at the west channel's south mouth; the register file's front end
-(cyan) lies in the channel at the south spine's junction. Other cells and
+<img src="runs/29-rtl-mend-layouts/final_compact.png" alt="compact derivative, run 29 layout (not signed off)" width="640">
+
+*The compact derivative's layout of the mended RTL (run 29, SIGNOFF FAIL).
+The nine SRAMs stand in three columns of three. The delay lines face the
+south spine, where the vector sum (purple) lies beside the pickup pins
+(black, west edge), with NOTCH at its east end; the FIR histories face the
+north spine, where the FIR (dark green) lies in two parts either side of
+the kick stage (magenta), which fills the west channel's north half and the
+spine's west part under the kicker and interlock pins (red, north edge),
+with its port registers (u_io_out, blue) in rows just under them. The
+register file's front end (cyan) lies in the west channel. Other cells and
 filler are grey.*
-
-| Target | Limit | Compact derivative | Source |
-|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 groups, recorded; release bars pass (30 groups) | run 25, 55393b1 |
-| equivalence with the frozen RTL | proved | proved (equiv, rtl) | run 25 |
-| die area | 4.43e6 to 4.52e6 um² | 4.469e6 um² (2,583.36 x 1,729.92 um) | runs 24 and 25, floorplan of 8ffae07 |
-| utilization | 65% at the start | 65.02% at the floorplan, 66.25% final | runs 24 and 25, floorplan of 8ffae07 |
-| setup at ss, both modes | at least 0 | +0.459 ns (kick_word0[3]); worst register path +0.563 ns (u_fir.product) | runs 24 (8848529) and 25 (55393b1), sign-off |
-| hold at ff, both modes | at least 0 | +0.085 ns | runs 24 (8848529) and 25 (55393b1), sign-off |
-| port budgets | pickups 55%, kick and interlock 65%, turn marker 45%, AHB-Lite 40% | met; AHB-Lite read data +1.68 ns (the flow's extraction) | runs 24 and 25 |
-| slew, capacitance, fanout, antenna | Liberty, 1.0 ns, no violation | none | runs 24 and 25, sign-off |
-| clk_core insertion at ss | at most 3.0 ns | 2.862 ns (`scripts/clock_report.py`) | runs 24 (8848529) and 25 (55393b1) |
-| clock slew at tt | at most 150 ps | 138.8 ps (sign-off's clocks group) | runs 24 and 25, sign-off |
-| SRAM read nets (DR-9) | no buffer, capture within 100 um, 2.5 ns at ss | unbuffered, 32.4 um at most; capture slack 5.28 ns at least | runs 24 and 25 |
-| static IR drop | at most 3% per rail (block's share 1%) | 0.95% vccd1, 0.61% vssd1 | runs 24 and 25, sign-off |
-| pin edges | ECO plan: kick and interlock on the north edge's west half in the pin-order file's order | met, x 702 to 964 um (`scripts/pin_edges.py`) | runs 24 and 25 |
-| shadow groups from the AHB-Lite pins | at most 2.1 mm | 1.76 mm at most (`scripts/register_groups.py`) | runs 24 and 25 |
-| scan chains | every chain shifts | 8 chains flush on the final netlist (`scripts/scan_flush.py`) | run 25 (55393b1) |
-| power at the workload | (reported) | 156.1 mW | runs 24 and 25, sign-off |
-| DRC, LVS, routing | clean | clean (SRAMs as the kit's black boxes) | runs 24 and 25, sign-off |
 
 ## 80 MHz speed grade
 
