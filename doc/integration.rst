@@ -351,12 +351,14 @@ its top cell and module do.
 
 The SRAM has only a typical timing view, so every timing figure through an
 SRAM, in the Liberty views as elsewhere, is an estimate. The views of
-release 1.0 were built from run 22's final databases. Each Liberty view was
-written with its own corner alone loaded: the kick outputs' clock-to-output
-is about 3.4 ns at ss and 1.25 ns at ff in the base views, and 3.0 ns at ss
-in the ECO views, whose port registers sit beside the pins. The compact's
-views were built by the same rules from run 24's final database, whose
-layout run 25 repeated byte for byte.
+release 1.3 were built from run 29's final databases of the two revisions,
+in 311 seconds for both. Each Liberty view was written with its own corner
+alone loaded: the kick outputs' clock-to-output at the tables' smallest
+load and input slew is 3.08 ns at ss and 1.18 ns at ff in the base views,
+and 2.87 ns at ss in the ECO views, whose port registers sit beside the
+pins (kick_word0[0]). The compact's views were built by the same rules from
+run 24's final database, of the RTL before the mend, and are not views of
+the frozen RTL.
 
 80 MHz speed grade
 ------------------

@@ -225,3 +225,10 @@ and 3 found 15 electrical violations, which their electrical repair left
 flow's final report gives clk_fabric a 2.767 ns latest sink against 2.345
 ns after the clock trees. The nets over the slew limit are those that the
 rounds' repair does not mend on the routed database, as in the grade.
+
+Read from the compact's final database for the next build: the clock pins
+over 150 ps hang on one leaf, ``clk_core_leaf_54`` (``clkbuf_16``, 24 sinks,
+the leaf's limit); the worst slew pins, ``wire710/A`` and ``wire828/A``, are
+the inputs of buffers that the repairs put on long wires, driven by the
+buffers before them (``wire711``, ``buf_12``; ``wire2316``, ``buf_16``), so
+the wires between them are what the router took long.

@@ -451,7 +451,15 @@ Exit criteria of the specification:
   group and revision comparison pass.
 - The bench at 12.5 ns (run 26): vectors per clk_core period, every run
   passing on the RTL at 12.5 and 13.333 ns; review G-1 and G-4 shown.
-- CI: see Status, Release 1.3.
+- CI (`.ci/run`) passed from a clean clone with an empty HOME at 63fc6c3
+  in 878 s (14 min 38 s), with the three placements, their early checks,
+  the model's tests, the vectors of both periods, the four-state check and
+  both configurations' function groups, while the ECO's release run ran
+  beside it; later commits change documents and run records only.
+- Hand-off views of the two revisions from run 29 (`make handoff-revision`
+  for the base and the ECO): GDS, LEF, netlists, SPEF and Liberty per corner
+  (each view written with its own corner alone loaded), constraints, pin
+  order and manifest, in 311 seconds.
 
 ### Open
 
