@@ -203,7 +203,9 @@ The 70 moved port registers hang on the six ECO leaves at 2.289 to 2.337 ns
 at ss against a 2.590 ns mean, clock slew 100.3 to 111.7 ps at tt
 (``eco_leaves_eco.txt``); clk_core insertion 2.904 ns at ss; pins in the
 zone and the pin-order file's order (``pin_edges_eco.txt``); SRAM read nets
-21.9 um at most, unbuffered; the eight scan chains flush.
+21.9 um at most, unbuffered; the eight scan chains flush. Release bars
+(``signoff run signoff/funicular_tfb_eco.toml -D base=build/flow -D
+eco=build/eco --release``): SIGNOFF PASS, 31 groups (``release_eco.txt``).
 
 Compact derivative: not signed off
 ----------------------------------

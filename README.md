@@ -40,7 +40,7 @@ unless another source is named.
 
 | Target | Limit | Base revision | ECO revision |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 groups, recorded; release bars pass (30 groups) | SIGNOFF PASS, 30 groups (frozen among them), recorded; release bars: see Status |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 groups, recorded; release bars pass (30 groups) | SIGNOFF PASS, 30 groups (frozen among them), recorded; release bars pass (31 groups) |
 | throughput | at least 37.5 M slots/s | 37.5 M slots/s (2 cycles per slot at 13.333 ns) | the same logic |
 | latency, pickup port to kick port | at most 16 cycles | 15 cycles | the same logic |
 | cells (estimate 34,000 at FIR_TAPS = 5) | ceiling 68,000 | 43,833 synthesised (sign-off counts 43,861; see Status) | the same netlist, plus the ECO's buffers |
@@ -235,8 +235,7 @@ events near a reset, pending commits at either reset, ahb_hreadyout).
 
 The base and the ECO revision of the mended RTL are signed off: SIGNOFF
 PASS, recorded, every project check passing (base 29 groups, ECO 30), and
-the base's release bars pass (30 groups); the ECO's release run: see the
-run record. The compact derivative and the 80 MHz grade are laid out from
+both pass the release bars (base 30 groups, ECO 31). The compact derivative and the 80 MHz grade are laid out from
 it but not signed off: the compact fails sign-off's electrical group (15
 pins over the 1.0 ns slew limit at ss, worst 1.834 ns) and clocks group
 (clock slew 155.7 ps at tt on 24 pins against 150 ps), the grade electrical
@@ -420,7 +419,7 @@ Exit criteria of the specification:
   survives a core reset; directed cases in the latency and review_reset runs
   fail on the RTL before the mend and pass after it, at both periods.
 - Base and ECO revision of the mended RTL (run 29): SIGNOFF PASS, recorded,
-  every project check passing; the base's release bars pass.
+  every project check passing; both pass the release bars.
 - Interface specification: the eight gaps (PENDING's bound, TURN_COUNT's
   bound, fields of one read, STATUS after a reset, events near a reset,
   pending commits at either reset, ahb_hreadyout) closed in the sentences
@@ -479,7 +478,6 @@ Exit criteria of the specification:
   routed databases for the last slew and clock-slew pins, and for the grade
   a global route that keeps met3's reserve with the overflow cured another
   way; their release 1.1 and 1.2 layouts are of the RTL before the mend.
-- The ECO's release run: see the run record (run 29).
 - OpenROAD 26Q2 crashed in repair_timing in the closing rounds after the
   first (signal 11 in grt::GlobalRouter::getPinGridPositions and
   addDirtyNet) on databases that an earlier round had routed again; the
