@@ -210,8 +210,9 @@ in its commit message. None since.
 ### Release 1.3
 
 Two faults of the RTL frozen at fc932a2 are mended (93d75f7, the RTL
-freeze), and all four configurations are laid out again from it and signed
-off (run 29, `runs/29-rtl-mend-layouts.rst`):
+freeze), and all four configurations are laid out again from it; the base
+and the ECO revision are signed off, the compact and the grade are not (run
+29, `runs/29-rtl-mend-layouts.rst`):
 
 - The datapath's clock gates and the NOTCH and FIR SRAM selects took the
   core's RUN in their enable while the stage tags ran on every edge, so
@@ -235,8 +236,8 @@ events near a reset, pending commits at either reset, ahb_hreadyout).
 
 The base and the ECO revision of the mended RTL are signed off: SIGNOFF
 PASS, recorded, every project check passing (base 29 groups, ECO 30), and
-both pass the release bars (base 30 groups, ECO 31). The compact derivative and the 80 MHz grade are laid out from
-it but not signed off: the compact fails sign-off's electrical group (15
+both pass the release bars (base 30 groups, ECO 31). The compact
+derivative and the 80 MHz grade are laid out from it but not signed off: the compact fails sign-off's electrical group (15
 pins over the 1.0 ns slew limit at ss, worst 1.834 ns) and clocks group
 (clock slew 155.7 ps at tt on 24 pins against 150 ps), the grade electrical
 (32 pins, worst 1.237 ns) and clocks (clk_fabric port skew 0.813 ns
