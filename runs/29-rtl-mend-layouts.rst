@@ -234,3 +234,15 @@ the leaf's limit); the worst slew pins, ``wire710/A`` and ``wire828/A``, are
 the inputs of buffers that the repairs put on long wires, driven by the
 buffers before them (``wire711``, ``buf_12``; ``wire2316``, ``buf_16``), so
 the wires between them are what the router took long.
+
+Trial on a scratch copy (not a configuration of the project): the compact's
+closing rounds with the grade's reroute of far-routed nets (over three times
+their pins' half perimeter and over 300 um), from the same antenna-stage
+database. Round 1 rerouted one net (775 um for 231 um), round 2 three
+(up to 2,123 um for 549 um, the net before ``wire828``); setup read +0.335
+ns at ss after round 1 and the electrical violations fell from 15 to 5.
+Sign-off's electrical and clocks groups on that layout (``--only
+parasitics,electrical,clocks``): 5 pins over the slew limit at ss, worst
+``wire932/A`` at 1.013 ns, against 15 up to 1.834 ns; the clock slew at
+``clk_core_leaf_54`` unchanged at 155.68 ps. So the reroute is the lever for
+the data nets, and the leaf needs a change of its own.

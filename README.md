@@ -475,10 +475,14 @@ Exit criteria of the specification:
   the antenna stage's reroutes took the grade from +0.195 to -4.944 ns, and
   the closing rounds' electrical repair changed almost nothing on the
   routed nets. The grade's global route counts every met3 track, which
-  likely overstates what detailed routing can use. Next: an ECO stage on the
-  routed databases for the last slew and clock-slew pins, and for the grade
-  a global route that keeps met3's reserve with the overflow cured another
-  way; their release 1.1 and 1.2 layouts are of the RTL before the mend.
+  likely overstates what detailed routing can use. A trial on a scratch copy
+  with the grade's reroute of far-routed nets in the compact's closing
+  rounds left 5 pins over, worst 1.013 ns, and the clock slew unchanged
+  (run record). Next: that reroute for the compact, an ECO stage on the
+  routed databases for the last slew pins and for the 24-sink clock leaf
+  `clk_core_leaf_54`, and for the grade a global route that keeps met3's
+  reserve with the overflow cured another way; their release 1.1 and 1.2
+  layouts are of the RTL before the mend.
 - OpenROAD 26Q2 crashed in repair_timing in the closing rounds after the
   first (signal 11 in grt::GlobalRouter::getPinGridPositions and
   addDirtyNet) on databases that an earlier round had routed again; the
