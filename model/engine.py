@@ -693,9 +693,10 @@ class StatusWindow:
         for bit in range(4):
             for time in self.events[bit]:
                 self.arrivals[bit].append(self._arrival(time - tfb_model.CORE_PERIOD_PS, time, True))
+        # a core reset is carried by one snapshot, the first taken after its release
         for start, end in self.core_resets:
             if end != float("inf"):
-                self.arrivals[tfb_model.STICKY_CORE_RESET].append(self._arrival(start, end, False))
+                self.arrivals[tfb_model.STICKY_CORE_RESET].append(self._arrival(end, end, False))
 
     def _arrival(self, earliest, capture, core_reset_loses):
         """Fabric edges at which the snapshot that carries an event can arrive, and whether it can be lost.

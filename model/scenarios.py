@@ -843,17 +843,21 @@ def review_reset_first_turn(s, turn_len, indices):
             raise tfb_model.ScenarioError("%s: no turn start gives both reset cases" % s.name)
 
 
-# core cycles of the snapshot cases at the end of the review_reset run
+# core cycles of the snapshot cases and of the core-reset report cases at the end of the review_reset run
 REVIEW_RESET_SNAPSHOT_CYCLES = 1400
+REVIEW_RESET_REPORT_CYCLES = 3800
 
 
 def review_reset():
     """Fabric resets asserted around the edge that serves a commit; the core keeps the complete bank.
 
     From core edge 4300 on, after both resets, the directed cases of a core
-    reset between a status snapshot's capture and its load (snapshot_reset).
+    reset between a status snapshot's capture and its load (snapshot_reset);
+    from core edge 5700 on, after both resets again, the cases of one core
+    reset reported by one snapshot (core_reset_report).
     """
-    s = Scenario("review_reset", core_cycles=4300 + REVIEW_RESET_SNAPSHOT_CYCLES)
+    report_base = 4300 + REVIEW_RESET_SNAPSHOT_CYCLES
+    s = Scenario("review_reset", core_cycles=report_base + REVIEW_RESET_REPORT_CYCLES)
     turn_len = 32
     lags = (0, 5, 9, 20)
     first_turn = review_reset_first_turn(s, turn_len, ((30, 0), (48, 1)))
@@ -889,6 +893,7 @@ def review_reset():
             s.read(address, expect="OKAY")
         s.read(tfb_model.STATUS, after_core=served + 1000, expect="OKAY")
     snapshot_reset(s, 4300)
+    core_reset_report(s, report_base)
     return s
 
 
@@ -1022,8 +1027,9 @@ def run_low_drain(s, base):
 def snapshot_captures(s):
     """clk_core edges at which the model's core captures a status snapshot in the scenario as it stands.
 
-    The captures follow the request and acknowledge handshake alone, which the
-    core reset leaves running, so stimulus placed after a capture does not move it.
+    The captures follow the request and acknowledge handshake, and none is
+    taken while the core is in reset, so stimulus placed after a capture does
+    not move it, but a core reset placed later moves the captures after it.
     """
     return engine.run(s).core.captures
 
@@ -1100,13 +1106,103 @@ def snapshot_reset(s, base):
     s.write(tfb_model.STATUS, 0x20, expect="OKAY")
     s.read(tfb_model.STATUS, expect="OKAY")
 
-    captures = snapshot_captures(s)
+    # no capture is taken during a core reset, so each case finds the captures
+    # again with the resets of the cases before it in place
     lock_edge = first_turn + 60
     for where, cycles in (("synchronizer", 6), ("after_load", 6), ("acknowledge", 4)):
+        captures = snapshot_captures(s)
         lock_edge = snapshot_reset_case(s, captures, lock_edge, where, cycles)
     if lock_edge > s.core_cycles:
         raise tfb_model.ScenarioError("%s: the cases run past the end (%d)" % (s.name, lock_edge))
     return lock_edge
+
+
+def status_reads(s, first, last, step=2):
+    """STATUS reads at every `step`-th fabric edge from `first` to `last`, compared in full."""
+    reads = []
+    for edge in range(first, last + 1, step):
+        reads.append(s.read(tfb_model.STATUS, at=edge, expect="OKAY", exact=True))
+    return reads
+
+
+def core_reset_report_case(s, earliest, cycles):
+    """One core reset, reported by one snapshot: CORE_RESET read, cleared by W1C, and read clear after.
+
+    The core reset holds `cycles` edges from the edge before the first
+    snapshot capture at or after `earliest` on, so that the handshake would
+    capture inside the reset. CORE_RESET has been cleared before it, and the
+    core is locked and kicking there. STATUS is read at every second
+    clk_fabric edge through the reset and after it until the report shows,
+    which is first when the snapshot taken after the release arrives; three
+    clk_fabric cycles later CORE_RESET is cleared by W1C, and the reads go on
+    for 40 clk_fabric cycles, more than the interface's 32, in which
+    CORE_RESET stays clear. The reads are compared in full with the
+    specification's handshake. Returns the fabric edge of the last read.
+    """
+    s.write(tfb_model.STATUS, 0x20, after_core=earliest - 60, expect="OKAY")
+    s.read(tfb_model.STATUS, expect="OKAY", exact=True)
+    capture = next(edge for edge in snapshot_captures(s) if edge >= earliest)
+    reset_edge = capture - 1
+    s.core_reset(reset_edge, cycles)
+    asserted = s.fabric_edge_after_core(reset_edge)
+    released = s.fabric_edge_after_core(reset_edge + cycles)
+
+    # a trial run with reads until 40 clk_fabric cycles after the release finds the first read that shows
+    # the report; the reads after it are dropped, and the W1C and the reads after it placed in their stead
+    reads = status_reads(s, asserted, released + 40)
+    result = engine.run(s)
+    if not result.core_outputs[reset_edge - 1][0]:
+        raise tfb_model.ScenarioError("%s: no valid kick at the core reset of edge %d" % (s.name, reset_edge))
+    shown = None
+    for read in reads:
+        if result.fabric_outputs[read.address_edge][2] & 0x20:
+            shown = read
+            break
+    if shown is None:
+        raise tfb_model.ScenarioError("%s: no read shows the core reset of edge %d" % (s.name, reset_edge))
+    del s.operations[s.operations.index(shown) + 1:]
+    cleared = shown.address_edge + 3
+    s.write(tfb_model.STATUS, 0x20, at=cleared, expect="OKAY")
+    last = cleared + 42
+    status_reads(s, cleared + 2, last)
+    return last
+
+
+def core_reset_report(s, base):
+    """Core resets of the minimum length and of 391 cycles, each reported in STATUS.CORE_RESET once.
+
+    A segment from core edge `base` on, after both resets. The core is locked,
+    RUN is high and the block kicks; CORE_RESET is cleared and read clear, and
+    the core reset is asserted (core_reset_report_case). After the first reset
+    a commit with RUN set makes the shadow bank active again, and the block
+    kicks again before the second. Returns the last edge that the cases use.
+    """
+    first_turn, first_access = segment_start(s, base)
+    turn_len = 16
+    lags = (0, 5, 9, 20)
+    s.turns(first_turn, turn_len)
+    s.beam(workload_beam(first_turn, turn_len, lags), first=base + 1)
+    start(s, workload_bank(turn_len, lags), not_before=first_access)
+
+    # the report of the segment's own resets is cleared before the first case
+    s.read(tfb_model.STATUS, not_before=first_access + 40, expect="OKAY")
+    s.write(tfb_model.STATUS, 0x20, expect="OKAY")
+
+    # kicks are valid four turns after priming starts, and the fine delay of 7 slots 14 edges later
+    kicking = marker(first_primed_marker(first_turn, turn_len), turn_len, 6)
+    last_read = core_reset_report_case(s, kicking + 3, engine.MIN_CORE_RESET)
+
+    # a commit served at a marker after the release, with RUN still set, and the kicks again
+    again = s.core_edge_after_fabric(last_read) + 2 * turn_len
+    next_marker = marker(first_turn, turn_len, (again - first_turn) // (2 * turn_len) + 1)
+    commit_for_marker(s, next_marker, expect="OKAY")
+    kicking = marker(first_primed_marker(next_marker, turn_len), turn_len, 6)
+    last_read = core_reset_report_case(s, kicking + 3, 391)
+    last_edge = s.core_edge_after_fabric(last_read) + 10
+    if last_edge > s.core_cycles:
+        raise tfb_model.ScenarioError("%s: the cases run past the end (%d)" % (s.name, last_edge))
+    return last_edge
+
 
 RUNS = {
     "workload": workload,

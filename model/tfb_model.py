@@ -315,6 +315,9 @@ class Core:
 
     def _clear_registers(self):
         self.reset_sync = [0, 0]
+        # no snapshot is captured while the core is in reset, nor at the first
+        # edge after its release; the core reset clears this flag
+        self.snapshot_live = False
         self.word_valid = 0
         self.stage1_edge = None
         self.stage1_pos = [0] * PICKUPS
@@ -403,8 +406,9 @@ class Core:
         if self.serve_edge is not None and edge == self.serve_edge + self.ack_delay:
             self.commit_ack = 1
 
-        # status snapshot
+        # status snapshot; captures are taken from the second edge after the release on
         self._snapshot(edge, events)
+        self.snapshot_live = True
         for index in range(len(events)):
             if events[index]:
                 self.events[index].append(time)
@@ -421,7 +425,7 @@ class Core:
         self._note_status(time)
 
     def _snapshot(self, edge, events):
-        if self.snapshot_sync[1] and not self.snapshot_ack:
+        if self.snapshot_sync[1] and not self.snapshot_ack and self.snapshot_live:
             merged = [a | b for a, b in zip(self.accumulated, events)]
             self.snapshot = (self.status_fields(), merged)
             self.accumulated = [0, 0, 0, 0, 0]
@@ -433,8 +437,9 @@ class Core:
         self.accumulated = [a | b for a, b in zip(self.accumulated, events)]
 
     def _snapshot_in_reset(self, edge, fabric):
-        # A capture during the reset takes the reset values. The reset holds the
-        # core-reset event, so the first capture after the release carries it too.
+        # No capture is taken during the reset; the acknowledge still falls with
+        # the request. The reset holds the core-reset event, so the first capture
+        # after the release, and only that one, carries it.
         self._snapshot(edge, [0, 0, 0, 0, 0])
         self.accumulated = [0, 0, 0, 0, 1]
         self.snapshot_sync = [fabric.snapshot_req, self.snapshot_sync[0]]

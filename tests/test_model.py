@@ -669,22 +669,69 @@ def test_core_reset_keeps_a_captured_snapshot():
     assert not count.mask & 1
 
 
-def test_capture_in_a_core_reset_takes_the_reset_values():
+def test_no_capture_in_a_core_reset():
     s = Scenario("in_reset", core_cycles=700)
     s.turns(100, 512, end=600)
     s.core_reset(300, 40)
     result = engine.run(s)
     core = result.core
 
-    # the handshake runs on through the reset, and a capture there takes the reset values
-    inside = [edge for edge in core.captures if 300 <= edge < 340]
-    assert inside
-    read = s.read(tfb_model.TURN_COUNT, at=s.fabric_edge_after_core(inside[-1]) + 3)
-    status = s.read(tfb_model.STATUS)
+    # no capture is taken from the assertion until the second edge after the
+    # internal release (two synchronizer edges after the port's release)
+    assert not [edge for edge in core.captures if 300 <= edge <= 340 + 2]
+    after = [edge for edge in core.captures if edge > 340]
+    assert after
+
+    # the first snapshot after the release carries the report and the reset values
+    read = s.read(tfb_model.STATUS, at=s.fabric_edge_after_core(after[0]) + 3)
+    count = s.read(tfb_model.TURN_COUNT)
     result = engine.run(s)
-    assert result.fabric_outputs[read.address_edge][2] == 0
-    modelled = result.fabric_outputs[status.address_edge][2]
+    modelled = result.fabric_outputs[read.address_edge][2]
     assert modelled & (1 << 5) and not modelled & tfb_model.STATUS_LOCKED
+    assert result.fabric_outputs[count.address_edge][2] == 0
+
+
+def reported_reset_scenario(cycles, last=None):
+    """CORE_RESET cleared, a core reset of `cycles` cycles, and reads every second fabric edge after it.
+
+    With `last`, the reads end at fabric edge `last`.
+    """
+    s = Scenario("reported", core_cycles=1400)
+    s.turns(100, 512, end=1300)
+    s.write(tfb_model.STATUS, 0x20, not_before=60)
+    s.core_reset(300, cycles)
+    first = s.fabric_edge_after_core(300)
+    if last is None:
+        last = first + 500
+    reads = [s.read(tfb_model.STATUS, at=edge) for edge in range(first, last + 1, 2)]
+    return s, reads
+
+
+@pytest.mark.parametrize("cycles", [4, 391])
+def test_one_snapshot_carries_a_core_reset(cycles):
+    s, reads = reported_reset_scenario(cycles)
+    result = engine.run(s)
+    shown = [read.address_edge for read in reads if result.fabric_outputs[read.address_edge][2] & 0x20]
+    released = s.fabric_edge_after_core(300 + cycles)
+
+    # the report arrives after the release, in the first snapshot taken after it
+    assert shown and shown[0] > released
+    first_after = [edge for edge in result.core.captures if edge > 300 + cycles]
+    assert not [edge for edge in result.core.captures if 300 <= edge <= 300 + cycles + 2]
+    assert first_after
+
+    # cleared by W1C three cycles after it shows, it stays clear
+    s, reads = reported_reset_scenario(cycles, last=shown[0])
+    s.write(tfb_model.STATUS, 0x20, at=shown[0] + 3)
+    later = [s.read(tfb_model.STATUS, at=edge) for edge in range(shown[0] + 5, shown[0] + 60, 2)]
+    result = engine.run(s)
+    assert result.fabric_outputs[shown[0]][2] & 0x20
+    assert not any(result.fabric_outputs[read.address_edge][2] & 0x20 for read in later)
+
+    # the window: CORE_RESET is certainly clear in the reset, as the W1C before it left it
+    inside = [read for read in reads if read.address_edge < released]
+    assert inside
+    assert all(read.mask & 0x20 and not read.rdata & 0x20 for read in inside)
 
 
 def test_committed_cases_match_the_model():
