@@ -389,6 +389,10 @@ class Core:
             self._note_status(time)
             return
 
+        # a snapshot captured at this edge takes the status registers as they
+        # stand before it, as the core's registers give them
+        fields_before = self.status_fields()
+
         # port registers take stage 14 with primed as it stands
         self._output(edge)
         self.ilk_q = ilk & 0xF
@@ -407,7 +411,7 @@ class Core:
             self.commit_ack = 1
 
         # status snapshot; captures are taken from the second edge after the release on
-        self._snapshot(edge, events)
+        self._snapshot(edge, events, fields_before)
         self.snapshot_live = True
         for index in range(len(events)):
             if events[index]:
@@ -424,10 +428,11 @@ class Core:
         self.word_valid = 1
         self._note_status(time)
 
-    def _snapshot(self, edge, events):
+    def _snapshot(self, edge, events, fields):
+        """A capture takes `fields`, the status before the edge, and the events up to and at the edge."""
         if self.snapshot_sync[1] and not self.snapshot_ack and self.snapshot_live:
             merged = [a | b for a, b in zip(self.accumulated, events)]
-            self.snapshot = (self.status_fields(), merged)
+            self.snapshot = (fields, merged)
             self.accumulated = [0, 0, 0, 0, 0]
             self.snapshot_ack = 1
             self.captures.append(edge)
@@ -440,7 +445,7 @@ class Core:
         # No capture is taken during the reset; the acknowledge still falls with
         # the request. The reset holds the core-reset event, so the first capture
         # after the release, and only that one, carries it.
-        self._snapshot(edge, [0, 0, 0, 0, 0])
+        self._snapshot(edge, [0, 0, 0, 0, 0], self.status_fields())
         self.accumulated = [0, 0, 0, 0, 1]
         self.snapshot_sync = [fabric.snapshot_req, self.snapshot_sync[0]]
 
