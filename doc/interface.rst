@@ -500,7 +500,7 @@ Resets
      - core state, active bank (to the reset values of the register map), the
        priming state, the fill counter and the kick outputs are cleared; the
        core's RUN stays low until a commit has been served; STATUS.CORE_RESET
-       is set in the next snapshot
+       is set by one snapshot, the first taken after the release
    * - ``rst_fabric_n``
      - 24 clk_fabric cycles
      - the commit request, CTRL, STATUS and the status handshake are cleared

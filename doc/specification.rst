@@ -241,7 +241,7 @@ Clock domain crossings
      - fabric, core and back
      - 2-flop synchronizers, four-phase handshake; the core's side (the
        request's synchronizer and the acknowledge) is not reset by the core
-       reset
+       reset, and the core takes no capture while it is in reset
    * - snapshot (STATUS fields, TURN_COUNT)
      - core, fabric
      - qualified: held by the core from its capture until the request falls,
@@ -339,9 +339,12 @@ contents the priming masks are not. The core's side of the snapshot
 handshake (the request's synchronizer, the acknowledge and the snapshot
 register) has no reset: a snapshot captured before a core reset, and its
 acknowledge, stay until the request falls, so that clk_fabric loads the word
-that the core captured, and a capture during a core reset takes the reset
-values. It follows the request, which the fabric reset holds low, within
-three clk_core edges, both clocks running during the resets. The fabric reset clears the commit
+that the core captured. It follows the request, which the fabric reset holds
+low, within three clk_core edges, both clocks running during the resets. The
+core takes no capture while it is in reset: a flag that the core reset clears
+and the first edge after its release sets enables the capture, so that the
+core-reset event, which the reset holds, is carried by one snapshot, the
+first taken after the release, with the values that the core has then. The fabric reset clears the commit
 request at once and the shadow bank only after 16 clk_fabric cycles in reset,
 by a 16-stage shift register of the reset state, so that a bank load that the
 core has begun is never torn.
@@ -655,12 +658,18 @@ core acts on it for every word sampled at edge a + 1 or later. Runs stay under
 15,000 clk_core cycles. The generator refuses a scenario whose
 outcome would depend on a timing that the interface leaves free, such as the
 exact cycle in which PENDING clears. One kind of read is pinned on purpose:
-the STATUS and TURN_COUNT reads of the snapshot cases at the end of the
-review_reset run (a core reset while a captured snapshot's acknowledge is in
-clk_fabric's synchronizer, after its load, and right after the acknowledge
-rises) are compared in full with this specification's handshake (Clock domain
-crossings), since the interface's window would allow the cleared snapshot
-that they show on the RTL frozen before the mend.
+the STATUS and TURN_COUNT reads of the two segments of snapshot cases at the
+end of the review_reset run are compared in full with this specification's
+handshake (Clock domain crossings; Resets), since the interface's window
+allows a cleared snapshot and a CORE_RESET report that arrives after its
+W1C. From edge 4300 on, a core reset is asserted while a captured
+snapshot's acknowledge is in clk_fabric's synchronizer, after its load, and
+right after the acknowledge rises. From edge 5700 on, with the core locked,
+RUN high and kicks valid, CORE_RESET is cleared and a core reset of 4 and
+later one of 391 clk_core cycles is asserted one edge before a capture;
+STATUS is read at every second clk_fabric edge through the reset until the
+report shows, CORE_RESET is cleared by W1C three cycles later, and the reads
+go on for 40 clk_fabric cycles, in which it stays clear.
 
 Vectors per clk_core period
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

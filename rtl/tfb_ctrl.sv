@@ -335,11 +335,22 @@ module tfb_ctrl
   // acknowledge stays high, until the request falls, so that clk_fabric loads
   // the word that was captured whenever a core reset comes. They follow the
   // request, which the fabric reset holds low, within three clk_core edges;
-  // both clocks run during the resets. A capture during a core reset takes
-  // the reset values.
+  // both clocks run during the resets. No snapshot is captured while the core
+  // is in reset: snap_live_q, cleared by the core reset and set at the first
+  // edge after its release, enables the capture, so that the first capture
+  // after the release, and only that one, carries the core-reset event.
   logic capture;
+  logic snap_live_q;
 
-  assign capture = snap_sync && !snap_ack_q;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      snap_live_q <= 1'b0;
+    end else begin
+      snap_live_q <= 1'b1;
+    end
+  end
+
+  assign capture = snap_sync && !snap_ack_q && snap_live_q;
 
   always_ff @(posedge clk) begin
     if (capture) begin
@@ -359,7 +370,7 @@ module tfb_ctrl
     end
   end
 
-  // Each event is kept until a capture takes it, so that a snapshot carries
+  // Each event is kept until a capture takes it, so that one snapshot carries
   // it. The core reset sets the core-reset event and clears the others.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

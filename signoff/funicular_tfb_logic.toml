@@ -39,7 +39,7 @@ reason = "the shadow bank is held from the commit request until its acknowledge,
 scheme = "qualified"
 from = ["u_ctrl.snapshot_q"]
 gated_by = ["u_regs.u_snap_ack_sync.sync_q"]
-reason = "the status snapshot is held from its capture while the acknowledge is raised, until the request falls, and has no reset, so that a core reset leaves it as captured; clk_fabric loads it only on the synchronised acknowledge"
+reason = "the status snapshot is held from its capture while the acknowledge is raised, until the request falls, and has no reset, so that a core reset leaves it as captured; the core takes no capture while it is in reset; clk_fabric loads it only on the synchronised acknowledge"
 
 [[crossing]]
 scheme = "reset"

@@ -518,15 +518,15 @@ Exit criteria of the specification:
   condition (`rtl/tfb_ctrl.sv`, `drain_q != '0`) keeps the datapath's clock
   enabled while RUN is low; the ports then show what an ungated datapath
   shows, so no test at the ports can kill it. The bars pass (19 of 20).
-- The snapshot crossing: a core reset that asserts within the setup window
-  of a capture edge can take a mix of values from before the reset and
-  reset values into the snapshot, which clk_fabric then loads as captured
-  (a reset-domain crossing inside clk_core that the crossing check does not
-  judge); a capture during a core reset takes the reset values, so
-  CORE_RESET can be carried by two snapshots, one during the reset and one
-  after it. The review_reset run's snapshot cases compare STATUS and
-  TURN_COUNT in full with the specification's handshake, not with the
-  interface's 32-cycle window.
+- The snapshot crossing: the capture's enable flag and the captured status
+  registers are cleared asynchronously by the core reset, so a core reset that asserts within the setup window of a capture edge can take a
+  mix of values from before the reset and reset values into the snapshot and
+  its acknowledge, which clk_fabric may then load as captured (a
+  reset-domain crossing inside clk_core that the crossing check does not
+  judge). No capture is taken while the core is in reset, so one snapshot,
+  the first after the release, carries each core reset. The review_reset
+  run's snapshot cases compare STATUS and TURN_COUNT in full with the
+  specification's handshake, not with the interface's 32-cycle window.
 - FIR_TAPS stays at 5, with 43,833 cells against the 34,000 estimate; nine
   SRAMs are the specification's size (`runs/02-area-mapping.rst`).
 - The AHB-Lite read-data output is the revisions' critical path: +0.030 ns
