@@ -35,6 +35,7 @@ $(ECO_BLOCK)/setup.tcl: make/eco.mk
 	done
 	echo "source flow/$(DESIGN)/eco.tcl" >> $@
 	echo "source flow/$(DESIGN)/eco_repair.tcl" >> $(ECO_BLOCK)/repair.tcl
+	echo "source flow/$(DESIGN)/eco_closing.tcl" >> $(ECO_BLOCK)/repair.tcl
 
 # pins, registers and gating moved, nets repaired and routed again, filler
 $(ECO_STAMPS)/eco.hash: $(ECO_BLOCK)/setup.tcl $(ECO_BASE)/final.odb FORCE
@@ -42,11 +43,21 @@ $(ECO_STAMPS)/eco.hash: $(ECO_BLOCK)/setup.tcl $(ECO_BASE)/final.odb FORCE
 		flow/lib/eco.tcl flow/lib/report.tcl flow/lib/scan.tcl flow/lib/regions.tcl flow/lib/diodes.tcl \
 		flow/lib/droute.tcl flow/lib/extract.tcl flow/lib/repair.tcl flow/$(DESIGN)/eco_pin_order.txt $(ECO_FUNC_SDC)
 
-# The ECO, then up to two of the base's later closing rounds on its
-# extraction: its reroutes and diode rounds moved ahb_hrdata[0] from +0.022
-# to -0.018 ns at ss, and left one reset pin over the antenna ratio (run 20).
-$(ECO_BUILD)/closed.odb: $(ECO_STAMPS)/eco.hash
+# The ECO stage: pins, registers and gating moved, repaired and routed
+$(ECO_BUILD)/eco_routed.odb: $(ECO_STAMPS)/eco.hash
 	$(call eco_stage,eco,flow/lib/eco.tcl)
+
+# Then up to two of the base's later closing rounds on its extraction: its
+# reroutes and diode rounds moved ahb_hrdata[0] from +0.022 to -0.018 ns at
+# ss, and left one reset pin over the antenna ratio (run 20). The rounds
+# also read flow/$(DESIGN)/eco_closing.tcl: the routed repairs without the
+# leaf split, and the reroute of far-routed nets (run 31).
+ECO_CLOSING_TCL := flow/$(DESIGN)/eco_closing.tcl flow/lib/routed_eco.tcl flow/lib/clock_tree.tcl
+$(ECO_STAMPS)/closure.hash: $(ECO_BUILD)/eco_routed.odb FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(ECO_BUILD)/eco_routed.odb $(ECO_SRAM_VIEWS) $(ECO_TCL) $(ECO_CLOSING_TCL) \
+		flow/lib/report.tcl flow/lib/diodes.tcl flow/lib/droute.tcl flow/lib/extract.tcl flow/lib/repair.tcl $(ECO_FUNC_SDC)
+
+$(ECO_BUILD)/closed.odb: $(ECO_STAMPS)/closure.hash
 	EXTRACT_STAGE=eco_routed $(call eco_stage,extract_closure,flow/lib/extract.tcl)
 	REPAIR_FROM=eco_routed REPAIR_TO=closed1 REPAIR_ROUND=2 $(call eco_stage,closure,flow/lib/repair.tcl)
 	EXTRACT_STAGE=closed1 $(call eco_stage,extract_closure2,flow/lib/extract.tcl)

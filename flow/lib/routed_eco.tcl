@@ -1,7 +1,8 @@
 # Repairs on the extracted routes that repair_design does not make, for the
 # closing rounds of a block that sources this file from its closing-round
-# settings (Makefile, CLOSURE_TCL and CLOSURE_DEPS). The base's and the ECO
-# revision's rounds do not read it.
+# settings (Makefile, CLOSURE_TCL and CLOSURE_DEPS). The base's rounds do not
+# read it; the ECO revision's read it without the leaf split and with the
+# buffer half way to far loads (flow/funicular_tfb/eco_closing.tcl).
 #
 # repair_design buffers a net by the placement's estimate of its wire, so a
 # routed net whose extracted wire is far longer is left as it is: in the
@@ -38,6 +39,12 @@ set routed_slew_buffer sky130_fd_sc_hd__buf_16
 
 # a strong driver's loads farther than this get their buffer at their centre
 set routed_slew_load_reach 50.0
+
+# The part of the way from such a driver to its loads' centre at which the
+# buffer goes: 1.0 puts it at the loads. Below 1.0 the routed wire is split
+# between the driver and the buffer, which suits a net with one far load,
+# where a buffer at the load leaves the whole wire before its input.
+set routed_slew_load_fraction 1.0
 
 # worst slew at ss over a net's pins, in ns
 proc net_worst_slew {net} {
@@ -191,9 +198,15 @@ proc repair_routed_slew {round} {
         if {[strong_driver $inst]} {
             lassign [centroid $entries] load_x load_y
             if {abs($load_x - $x) + abs($load_y - $y) > [dbu $::routed_slew_load_reach]} {
-                set x $load_x
-                set y $load_y
-                set place "at the loads of"
+                if {$::routed_slew_load_fraction < 1.0} {
+                    set x [expr {round($x + $::routed_slew_load_fraction * ($load_x - $x))}]
+                    set y [expr {round($y + $::routed_slew_load_fraction * ($load_y - $y))}]
+                    set place "part way to the loads of"
+                } else {
+                    set x $load_x
+                    set y $load_y
+                    set place "at the loads of"
+                }
             }
         }
         set name routed_slew_${round}_$buffered
