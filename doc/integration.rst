@@ -8,14 +8,14 @@ windows. It is delivered in two revisions with the same die, logic, clock
 tree, SRAM placements and power grid. The base revision is for the first
 stepping, and the ECO revision, with the kicker bus moved to the north edge
 and tighter port budgets, is for the next. Both are signed off in release
-1.3 (run 29), and the figures below are that run's. Release 1.1 adds the
+1.4 (run 31), and the figures below are that run's. Release 1.1 adds the
 compact derivative: the same logic, with the ECO revision's pins and port
 budgets, in a die of 4.47 mm2 in place of 6.30 mm2, with a floorplan, clock
 trees and power grid of its own. Release 1.2 adds the compact's 80 MHz
 speed grade, for a ring with 25 ns bunch spacing, in the same die with the
 same pins (section 80 MHz speed grade). The compact's and the grade's
-layouts of the RTL frozen in release 1.3 are signed off in run 30, and
-their figures below are that run's.
+layouts of the RTL frozen in release 1.4 are signed off in the same run,
+and their figures below are that run's.
 
 Revisions
 ---------
@@ -28,7 +28,7 @@ Revisions
      - ECO revision
      - Compact derivative
    * - die
-     - 3,067.28 x 2,053.60 um
+     - 3,066.82 x 2,053.60 um
      - the same
      - 2,583.36 x 1,729.92 um
    * - ``pu_pos*``, ``pu_plane``, ``turn_mark``
@@ -54,9 +54,9 @@ Revisions
      - final
      - final, the ECO revision's constraints
    * - state
-     - signed off, release 1.3 (run 29)
-     - signed off, release 1.3 (run 29)
-     - signed off, release 1.3 (run 30)
+     - signed off, release 1.4 (run 31)
+     - signed off, release 1.4 (run 31)
+     - signed off, release 1.4 (run 31)
 
 The ECO revision moves the 70 ports of the kicker bus and the interlock
 return, with their port registers and port buffers, and repairs timing on the
@@ -133,8 +133,8 @@ The block's clock insertion is inside every port budget and inside every arc
 of its Liberty views, so the top does not add it again. The top's own tree
 must deliver each clock to the block's pin with the skew that the top's
 budgets to the pickups and kickers allow. The insertion from the pin to the
-register and SRAM clock pins was measured on run 29 for the two revisions
-and on run 30 for the compact, with sign-off's parasitics, as the latest
+register and SRAM clock pins was measured on run 31 for the two revisions
+and the compact, with sign-off's parasitics, as the latest
 rising arrival with the SDC's derates.
 
 .. list-table::
@@ -145,38 +145,38 @@ rising arrival with the SDC's derates.
      - ECO revision (min / mean / max)
      - Compact derivative (min / mean / max)
    * - clk_core, ss_100C_1v60
-     - 2.224 / 2.593 / 2.909 ns
-     - 2.223 / 2.590 / 2.904 ns
-     - 1.967 / 2.461 / 2.783 ns
+     - 2.128 / 2.496 / 2.679 ns
+     - 2.125 / 2.488 / 2.686 ns
+     - 1.974 / 2.443 / 2.701 ns
    * - clk_core, tt_025C_1v80
-     - 1.287 / 1.493 / 1.718 ns
-     - 1.288 / 1.492 / 1.715 ns
-     - 1.142 / 1.404 / 1.603 ns
+     - 1.229 / 1.430 / 1.530 ns
+     - 1.227 / 1.425 / 1.535 ns
+     - 1.153 / 1.399 / 1.572 ns
    * - clk_core, ff_n40C_1v95
-     - 0.876 / 1.023 / 1.172 ns
-     - 0.876 / 1.023 / 1.171 ns
-     - 0.795 / 0.960 / 1.085 ns
+     - 0.848 / 0.980 / 1.045 ns
+     - 0.847 / 0.977 / 1.047 ns
+     - 0.801 / 0.956 / 1.076 ns
    * - clk_fabric, ss_100C_1v60
-     - 2.100 / 2.247 / 2.408 ns
-     - 2.107 / 2.248 / 2.404 ns
-     - 2.034 / 2.312 / 2.774 ns
+     - 1.826 / 2.143 / 2.325 ns
+     - 1.827 / 2.140 / 2.323 ns
+     - 1.937 / 2.052 / 2.143 ns
    * - clk_fabric, tt_025C_1v80
-     - 1.179 / 1.274 / 1.363 ns
-     - 1.184 / 1.277 / 1.369 ns
-     - 1.129 / 1.299 / 1.590 ns
+     - 1.024 / 1.211 / 1.326 ns
+     - 1.024 / 1.209 / 1.326 ns
+     - 1.075 / 1.150 / 1.202 ns
    * - clk_fabric, ff_n40C_1v95
-     - 0.800 / 0.867 / 0.923 ns
-     - 0.805 / 0.870 / 0.928 ns
-     - 0.757 / 0.877 / 1.073 ns
+     - 0.700 / 0.829 / 0.919 ns
+     - 0.701 / 0.828 / 0.919 ns
+     - 0.726 / 0.780 / 0.813 ns
 
 The specification's limit on clk_core insertion is 3.0 ns at ss. The ECO
 revision keeps every clock buffer and gate. Its 70 moved port registers join
-the six ECO leaves of the kick stage's last rank, which arrive at 2.289 to
-2.337 ns at ss with them, against a mean of 2.590 ns. The compact's tree is
+the six ECO leaves of the kick stage's last rank, which arrive at 2.202 to
+2.240 ns at ss with them, against a mean of 2.488 ns. The compact's tree is
 its own: its 66 kick port registers and the 66 registers of the last rank
-hang on nine such leaves from the clock stage on, 1.965 to 2.156 ns at ss
-against a 2.459 ns mean (the flow's final report), and its latest clk_core
-register is clocked 2.783 ns after the pin.
+hang on nine such leaves from the clock stage on, 1.972 to 2.200 ns at ss
+against a 2.441 ns mean (the flow's final report), and its latest clk_core
+register is clocked 2.701 ns after the pin.
 
 Power
 -----
@@ -208,24 +208,24 @@ rail.
      - ECO revision
      - Compact derivative
    * - power (sign-off's power group)
-     - 161.4 mW
-     - 160.1 mW
-     - 157.3 mW
+     - 161.0 mW
+     - 159.7 mW
+     - 156.4 mW
    * - worst static drop, ``vccd1``
-     - 9.4 mV, 0.52%
-     - 9.0 mV, 0.50%
-     - 13.7 mV, 0.76%
+     - 9.9 mV, 0.55%
+     - 8.9 mV, 0.49%
+     - 11.4 mV, 0.63%
    * - worst static drop, ``vssd1``
-     - 17.0 mV, 0.94%
-     - 11.2 mV, 0.62%
+     - 15.8 mV, 0.88%
+     - 10.2 mV, 0.56%
      - 10.8 mV, 0.60%
    * - left for the top within 3%
-     - 2.48% on ``vccd1``, 2.06% on ``vssd1``
-     - 2.50% on ``vccd1``, 2.38% on ``vssd1``
-     - 2.24% on ``vccd1``, 2.40% on ``vssd1``
+     - 2.45% on ``vccd1``, 2.12% on ``vssd1``
+     - 2.51% on ``vccd1``, 2.44% on ``vssd1``
+     - 2.37% on ``vccd1``, 2.40% on ``vssd1``
 
-The compact's worst ``vccd1`` node lies in the north spine under
-``u_fir.g_hist[3]`` (1,338.37, 1,297.44 um), among the FIR's cells. Its
+The compact's worst ``vccd1`` node lies at the east end of the south spine
+(2,483.08, 655.52 um), beside NOTCH's cells. Its
 feed points are the met5 strap ends listed in its
 sign-off configuration (82 for ``vccd1`` and 84 for ``vssd1``), printed from
 the floorplan by ``scripts/power_sources.py``.
@@ -237,11 +237,11 @@ parasitics, with the activity of the testbench's workload run. It includes
 the SRAMs' own Liberty power, and the analysis power is added on top. The
 figure is an estimate, because the SRAMs' power is only what their Liberty
 and the 8 mW give, and the activity comes from a simulation without cell
-delays, which leaves out glitch power. The figures below are from run 29's
-sign-off power group of each revision and run 30's of the compact, summed by
-``scripts/power_breakdown.py``. The compact's standard cells draw 4.1 mW
-less than the base's, almost all of it in the combinational and buffer class,
-since its wires are 2.04 m long against 2.44 m.
+delays, which leaves out glitch power. The figures below are from run 31's
+sign-off power group of each, summed by ``scripts/power_breakdown.py``. The
+compact's standard cells draw 4.6 mW less than the base's, almost all of it
+in the combinational and buffer class, since its wires are 2.04 m long
+against 2.43 m.
 
 .. list-table::
    :header-rows: 1
@@ -251,48 +251,46 @@ since its wires are 2.04 m long against 2.44 m.
      - ECO revision
      - Compact derivative
    * - combinational logic and other buffers
-     - 31.59 mW
-     - 30.30 mW
-     - 27.81 mW
+     - 31.55 mW
+     - 30.28 mW
+     - 26.98 mW
    * - flops
+     - 11.43 mW
      - 11.35 mW
-     - 11.29 mW
-     - 11.27 mW
+     - 11.56 mW
    * - clock buffers and inverters
-     - 8.06 mW
-     - 8.06 mW
-     - 7.77 mW
+     - 7.68 mW
+     - 7.67 mW
+     - 7.45 mW
    * - clock gates
+     - 0.87 mW
+     - 0.87 mW
      - 0.90 mW
-     - 0.90 mW
-     - 0.93 mW
    * - standard cells
-     - 51.90 mW
-     - 50.56 mW
-     - 47.78 mW
+     - 51.53 mW
+     - 50.17 mW
+     - 46.90 mW
    * - SRAMs, from their Liberty
      - 37.51 mW
      - 37.51 mW
      - 37.51 mW
    * - sum of the table
-     - 89.41 mW
-     - 88.07 mW
-     - 85.29 mW
+     - 89.04 mW
+     - 87.69 mW
+     - 84.41 mW
    * - SRAM analysis power, 9 x 8 mW
      - 72.00 mW
      - 72.00 mW
      - 72.00 mW
    * - power (sign-off's power group)
-     - 161.41 mW
-     - 160.07 mW
-     - 157.29 mW
+     - 161.04 mW
+     - 159.69 mW
+     - 156.41 mW
 
 The classes go by cell master, so the clock class also holds the ``clkbuf``
-and ``clkinv`` cells that synthesis and repair placed on data nets.
-Sign-off's report counts only the clock trees and their gates as clock
-power, 8.49 mW in each revision. The ECO revision draws 1.3 mW less
-than the base, almost all of it in the combinational and buffer class
-(1.3 mW).
+and ``clkinv`` cells that synthesis and repair placed on data nets. The
+ECO revision draws 1.4 mW less than the base, 1.3 mW of it in the
+combinational and buffer class.
 
 Hand-off views
 --------------
@@ -346,20 +344,20 @@ its top cell and module do.
 
 The SRAM has only a typical timing view, so every timing figure through an
 SRAM, in the Liberty views as elsewhere, is an estimate. The views of
-release 1.3 were built from run 29's final databases of the two revisions,
-in 311 seconds for both. Each Liberty view was written with its own corner
+release 1.4 were built from run 31's final databases of the two revisions,
+in 81 and 82 seconds. Each Liberty view was written with its own corner
 alone loaded: the kick outputs' clock-to-output at the tables' smallest
-load and input slew is 3.08 ns at ss and 1.18 ns at ff in the base views,
-and 2.87 ns at ss in the ECO views, whose port registers sit beside the
+load and input slew is 3.09 ns at ss and 1.17 ns at ff in the base views,
+and 2.79 ns at ss in the ECO views, whose port registers sit beside the
 pins (kick_word0[0]). The compact's views were built by the same rules from
-run 30's final database (``make compact-handoff``, 65 seconds).
+run 31's final database (``make compact-handoff``, 62 seconds).
 
 80 MHz speed grade
 ------------------
 
 The grade (``funicular_tfb_grade80``) runs the compact derivative's logic at
 a 12.5 ns clk_core period, 40 M slots/s at two cycles a slot. Its layout of
-the frozen RTL is signed off in release 1.3 (run 30), and the figures in
+the frozen RTL is signed off in release 1.4 (run 31), and the figures in
 this section are that run's. Its die,
 pins, pin order, supplies and abstract outline are the compact's, so the
 top places either in the same slot. It serves a bunch clock of at most
@@ -397,7 +395,7 @@ The port budgets are the compact's percentages of the shorter period:
      - 50%, 20 ns
 
 Clock insertion from the pin to the register and SRAM clock pins, with
-sign-off's parasitics (run 30, ``scripts/clock_report.py``):
+sign-off's parasitics (run 31, ``scripts/clock_report.py``):
 
 .. list-table::
    :header-rows: 1
@@ -405,38 +403,38 @@ sign-off's parasitics (run 30, ``scripts/clock_report.py``):
    * - Clock, corner
      - min / mean / max
    * - clk_core, ss_100C_1v60
-     - 2.027 / 2.445 / 2.750 ns
+     - 2.031 / 2.449 / 2.751 ns
    * - clk_core, tt_025C_1v80
-     - 1.182 / 1.395 / 1.584 ns
+     - 1.186 / 1.398 / 1.582 ns
    * - clk_core, ff_n40C_1v95
-     - 0.818 / 0.951 / 1.071 ns
+     - 0.815 / 0.953 / 1.076 ns
    * - clk_fabric, ss_100C_1v60
-     - 1.958 / 2.101 / 2.197 ns
+     - 1.929 / 2.074 / 2.164 ns
    * - clk_fabric, tt_025C_1v80
-     - 1.102 / 1.181 / 1.233 ns
+     - 1.076 / 1.164 / 1.244 ns
    * - clk_fabric, ff_n40C_1v95
-     - 0.747 / 0.802 / 0.836 ns
+     - 0.729 / 0.789 / 0.851 ns
 
 The kick port registers hang on the eco leaves, the earliest clocked
-1.931 ns after the pin at ss against a 2.329 ns mean of the port registers
-(sign-off's clocks group), and the kick outputs keep +0.296 ns at ss.
+1.934 ns after the pin at ss against a 2.333 ns mean of the port registers
+(sign-off's clocks group), and the kick outputs keep +0.418 ns at ss.
 
-Power and drop (run 30, sign-off's power and ir groups, at tt on the
+Power and drop (run 31, sign-off's power and ir groups, at tt on the
 12.5 ns workload, 8 mW for each SRAM at the drop analysis; estimates, since
-the SRAMs' power is only what their Liberty and the 8 mW give): 162.8 mW;
-``vccd1`` 12.6 mV (0.702%) and ``vssd1`` 10.9 mV (0.607%), both within the
-block's 1%, so the top keeps at least 2.29% of each rail's 3%. The same
+the SRAMs' power is only what their Liberty and the 8 mW give): 161.6 mW;
+``vccd1`` 11.9 mV (0.663%) and ``vssd1`` 10.8 mV (0.598%), both within the
+block's 1%, so the top keeps at least 2.33% of each rail's 3%. The same
 groups with the power corner at ss_100C_1v60 (``make grade80-power-ss``)
-gave 153.4 mW and 11.8 mV (0.736% of 1.60 V) on ``vccd1``, 10.2 mV
-(0.637%) on ``vssd1``. The worst node lies in the north spine
-under ``u_fir.g_hist[3]`` (1,248, 1,297 um). The grade's grid
+gave 152.5 mW and 11.1 mV (0.696% of 1.60 V) on ``vccd1``, 10.1 mV
+(0.631%) on ``vssd1``. The worst node lies in the north spine
+under ``u_fir.g_hist[3]`` (1,223, 1,297 um), among the kick stage's cells. The grade's grid
 is the compact's with one met4 stub for each rail at the outer end of each
 halo band of an SRAM flush with a core edge, so its feed points are the
 same met5 strap ends.
 
 ``make grade80-handoff`` builds its views under ``build/handoff/grade80``
 by the same rules as the compact's, from the grade's final database with
-its 12.5 ns functional constraints (run 30: 68 seconds).
+its 12.5 ns functional constraints (run 31: 66 seconds).
 
 Test
 ----

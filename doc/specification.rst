@@ -834,6 +834,18 @@ them diodes), resize 283 and add four clock buffers beside far register clock
 pins, which fails the comparison on both counts. The ECO therefore repairs
 only the nets that it changes, and adds no clock buffer.
 
+Two of the base's later closing rounds follow the ECO stage on its
+extracted routes. They add the derivatives' repairs on the extracted routes
+(80 MHz speed grade, Routing and repair) without the leaf split, so no clock buffer is added,
+with the buffer of a net over 0.9 ns at ss placed half way from a strong
+driver to its far loads, and they route again the nets routed over three
+times their pins' half perimeter. The scan hops from the moved port
+registers to their chains' next registers in the east are long nets of one
+load behind wire buffers: a buffer at such a net's load would leave the
+whole wire before its input, and half way splits it. In run 31 two of them,
+routed about 2,000 um for pins 581 and 372 um apart, were 1.358 and 1.077
+ns at ss before these repairs.
+
 The ECO of release 1.0 (run 22) adds 715 instances, resizes 76 and moves 257,
 1,048 in all by the comparison script's count and 1,013 by sign-off's, and
 removes 256. Most of them are the port buffers, the diodes of its antenna
@@ -1607,9 +1619,11 @@ is over 0.225 ns (141 ps at tt, by the 1.59 ratio of the two corners on the
 compact's leaves) gets a second leaf buffer of the same master on the same
 input net, which takes the half of its registers beyond the middle of the
 leaf's longer side, so that both halves keep the tree's number of stages;
-after it, every signal net over 0.9 ns at ss gets a ``buf_8`` beside its
-driver that takes all its loads. The compact's closing rounds also route
-again the nets routed far round, as the grade's repair rounds do.
+after it, every signal net over 0.9 ns at ss gets a ``buf_16`` that takes
+all its loads, beside its driver, or at the loads' centre where the driver
+is itself a buffer or inverter of size 8 to 16 and the loads lie more than
+50 um from it. The compact's closing rounds also route again the nets
+routed far round, as the grade's repair rounds do.
 
 In the grade a clock branch spans at most 600 um of its regions' pins.
 With the base's 900 um, clk_fabric's first branch drove the FINE_DELAY

@@ -49,3 +49,8 @@ run,commit,stage,fir_taps,cells_synth,setup_wns_ns,setup_tns_ns,hold_wns_ns,over
 30a-grade80,21d602e,make grade80-gds from the clock trees on (branches of at most 600 um; routed repairs of 2fb62fb) and make grade80-signoff --record,5,43833,0.097,0.000,0.100,0,0,,SIGNOFF FAIL: electrical only (34 pins of one net at up to 1.430 ns: the loads of a buf_8 put beside a buf_12); clocks pass (clk_fabric port skew 0.120 ns); every project check passes
 30b-compact,4730841,make compact-gds from run 29's antenna-stage database (routed repairs with a buf_16 at a strong driver's loads) and make compact-signoff --record; release bars,5,43833,0.333,0.000,0.084,0,0,66.34,SIGNOFF PASS (29 groups; release 30): setup +0.333 ns; hold +0.084 ns; clock slew 139.4 ps at tt; no slew pin over 1.0 ns; IR 0.82% vccd1; 157.30 mW; insertion 2.778 ns
 30b-grade80,4730841,make grade80-gds from 30a's antenna-stage database (closing rounds again) and make grade80-signoff --record; release bars,5,43833,0.108,0.000,0.101,0,0,66.41,SIGNOFF PASS (29 groups; release 30): setup +0.108 ns; kick outputs +0.296 ns; hold +0.101 ns; clock slew 141.3 ps at tt; clk_fabric port skew 0.120 ns; IR 0.70% vccd1; 162.77 mW; insertion 2.750 ns
+31-base,3c877cf,make gds from an empty build/ in a clean clone and make signoff-base --record (RTL of 3c877cf); release bars,5,43705,0.053,0.000,0.098,0,0,47.17,SIGNOFF PASS (29 groups; release 30): setup +0.053 ns at ahb_hrdata[5]; hold +0.098 ns; IR 0.88% vssd1; 161.04 mW; insertion 2.679 ns
+31a-eco,3c877cf,make eco on run 31's base and make eco-signoff --record,5,43705,0.061,0.000,0.098,,0,,SIGNOFF FAIL: electrical only (two scan-hop buffer inputs over the slew limit at ss: wire3653/A 1.358 ns and wire3582/A 1.077 ns); frozen group and every project check pass; 159.68 mW
+31-compact,3c877cf,make compact-gds from an empty folder and make compact-signoff --record; release bars,5,43705,0.391,0.000,0.090,0,0,66.29,SIGNOFF PASS (29 groups; release 30): setup +0.391 ns; kick outputs +0.431 ns; hold +0.090 ns; clock slew 139.5 ps at tt; no slew pin over 1.0 ns; IR 0.63% vccd1; 156.41 mW; insertion 2.701 ns
+31-grade80,3c877cf,make grade80-gds from an empty folder and make grade80-signoff --record; release bars,5,43705,0.304,0.000,0.085,0,0,66.26,SIGNOFF PASS (29 groups; release 30): setup +0.304 ns; kick outputs +0.418 ns; hold +0.085 ns; clock slew 139.8 ps at tt; clk_fabric port skew 0.138 ns; IR 0.66% vccd1 (0.70% at ss); 161.63 mW; insertion 2.751 ns
+31b-eco,b23e7be,make eco from run 31a's ECO stage (closing rounds with the routed repairs without the leaf split) and make eco-signoff --record; release bars,5,43705,0.061,0.000,0.098,,0,47.19,SIGNOFF PASS (30 groups; release 31): setup +0.061 ns at ahb_hrdata[4]; hold +0.098 ns; no slew pin over 1.0 ns; 811 disturbed; 159.69 mW; clock cells identical

@@ -10,9 +10,9 @@ through per-kicker gains, rounding, saturation and a fine delay. Coefficients,
 delays and gains are double-buffered behind a 32-bit AHB-Lite slave and swap
 at the turn marker. The block holds nine SRAMs at the default of five FIR taps.
 
-<img src="runs/29-rtl-mend-layouts/final_eco.png" alt="ECO revision, final layout" width="640">
+<img src="runs/31-core-reset-report/final_eco.png" alt="ECO revision, final layout" width="640">
 
-*The ECO revision's final layout (run 29). Eight of the nine SRAMs sit in two rows
+*The ECO revision's final layout (run 31). Eight of the nine SRAMs sit in two rows
 with the centre corridor between them, NOTCH's above the east half. The
 kick stage (magenta) fills the north-west band, and the kicker and interlock port registers (u_io_out,
 blue) sit in a row under the moved pins (red, north edge). The pickup
@@ -23,48 +23,46 @@ legend under the die gives every unit's colour. Units of fewer than 500
 cells are drawn as outlined marks, each cell grown by 6 um on every side, so
 that they show at this size. The base revision is the same layout with that
 bus and its registers on the east edge
-(`runs/29-rtl-mend-layouts/final_base.png`).*
+(`runs/31-core-reset-report/final_base.png`).*
 
 ## Targets and results
 
-Release 1.3 (run 29, `runs/29-rtl-mend-layouts.rst`): the RTL frozen at
-93d75f7, laid out again in every configuration. The base was built from an
-empty build/ in a clean clone with the lock compared, to GDS with `make gds`
-at 8 threads (flow of commit 3e1a19f and later; commits after it change
-only the compact's, the grade's and the ECO's closing rounds), and the ECO
-on its final database with `make eco` (its closing rounds of 7a6ab17). Each
-revision's whole sign-off run was recorded with `--record` (`make
-signoff-base`, `make eco-signoff`, with every project check), and the
-release bars were run on each. Figures at ss, tt and ff are sign-off's
-unless another source is named.
+Release 1.4 (run 31, `runs/31-core-reset-report.rst`): the RTL frozen at
+3c877cf, laid out again in every configuration. The base was built from an
+empty build/ in a clean clone of 3c877cf with the lock compared, to GDS
+with `make gds` at 8 threads, and the ECO on its final database with `make
+eco` (its closing rounds of b23e7be). Each revision's whole sign-off run
+was recorded with `--record` (`make signoff-base`, `make eco-signoff`, with
+every project check), and the release bars were run on each. Figures at
+ss, tt and ff are sign-off's unless another source is named.
 
 | Target | Limit | Base revision | ECO revision |
 |---|---|---|---|
 | sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 groups, recorded; release bars pass (30 groups) | SIGNOFF PASS, 30 groups (frozen among them), recorded; release bars pass (31 groups) |
 | throughput | at least 37.5 M slots/s | 37.5 M slots/s (2 cycles per slot at 13.333 ns) | the same logic |
 | latency, pickup port to kick port | at most 16 cycles | 15 cycles | the same logic |
-| cells (estimate 34,000 at FIR_TAPS = 5) | ceiling 68,000 | 43,833 synthesised (sign-off counts 43,861; see Status) | the same netlist, plus the ECO's buffers |
+| cells (estimate 34,000 at FIR_TAPS = 5) | ceiling 68,000 | 43,705 synthesised (sign-off counts 43,734; see Status) | the same netlist, plus the ECO's buffers |
 | SRAMs | nine at FIR_TAPS = 5 | 9 | 9, unmoved |
-| die area at RTL freeze | 6.24e6 to 6.36e6 um2 | 6.299e6 um2 (3,067.28 x 2,053.60 um) | the same |
-| utilization | 46% at the start | 45.98% at the floorplan, 47.18% final (without taps and filler) | 47.18% final |
-| setup at ss, both modes | at least 0 | +0.030 ns (ahb_hrdata[7]); worst register path +0.658 ns | +0.037 ns (ahb_hrdata[7]); kick outputs and interlock inputs at 65% pass |
-| hold at ff, both modes | at least 0 | +0.095 ns | +0.087 ns |
+| die area at RTL freeze | 6.24e6 to 6.36e6 um2 | 6.298e6 um2 (3,066.82 x 2,053.60 um) | the same |
+| utilization | 46% at the start | 45.98% at the floorplan, 47.17% final (without taps and filler) | 47.19% final |
+| setup at ss, both modes | at least 0 | +0.053 ns (ahb_hrdata[5]); worst register path +0.835 ns | +0.061 ns (ahb_hrdata[4]); kick outputs and interlock inputs at 65% pass |
+| hold at ff, both modes | at least 0 | +0.098 ns | +0.098 ns |
 | port budgets | base: pickups 45%, kick and interlock 55%; ECO: 55% and 65%; turn marker 45%, AHB-Lite 40% | met (sign-off's sdc and slack groups) | met at the final budgets |
 | slew, capacitance, fanout | Liberty and 1.0 ns | no violation at any corner | no violation |
 | antenna rule | no violation | none | none |
-| clk_core insertion at ss | at most 3.0 ns | 2.909 ns (`scripts/clock_report.py`, sign-off's parasitics) | 2.904 ns |
-| clock slew at tt | at most 150 ps | 144.8 ps | 145.0 ps |
-| port registers' clock | within 0.5 ns of the mean at ss | 0.069 ns | 0.290 ns (the moved registers on the ECO leaves, ahead of the mean) |
-| ECO leaves | at most 2.6 ns at ss, not later than the mean, room for 70 port registers | 2.243 to 2.263 ns against a 2.593 ns mean; 114 sinks of room at tt (`scripts/eco_leaves.py`) | the 70 moved registers on the six leaves, 2.289 to 2.337 ns at ss against a 2.590 ns mean, clock slew 100.3 to 111.7 ps at tt |
-| SRAM read nets (DR-9) | no buffer, capture within 100 um | met (`scripts/sram_nets.py`), 21.9 um at most | met, 21.9 um at most |
-| static IR drop | at most 3% per rail | 0.52% vccd1, 0.94% vssd1 | 0.50% vccd1, 0.62% vssd1 |
-| power at the workload | (reported) | 161.4 mW | 160.1 mW |
+| clk_core insertion at ss | at most 3.0 ns | 2.679 ns (`scripts/clock_report.py`, sign-off's parasitics) | 2.686 ns |
+| clock slew at tt | at most 150 ps | 138.9 ps | 138.8 ps |
+| port registers' clock | within 0.5 ns of the mean at ss | 0.122 ns (clk_core), 0.301 ns (clk_fabric) | 0.277 ns (clk_core: the moved registers on the ECO leaves, ahead of the mean), 0.298 ns (clk_fabric) |
+| ECO leaves | at most 2.6 ns at ss, not later than the mean, room for 70 port registers | 2.153 to 2.177 ns against a 2.496 ns mean; 113 sinks of room at tt (`scripts/eco_leaves.py`) | the 70 moved registers on the six leaves, 2.202 to 2.240 ns at ss against a 2.488 ns mean, clock slew 98.2 to 112.6 ps at tt |
+| SRAM read nets (DR-9) | no buffer, capture within 100 um | met (`scripts/sram_nets.py`), 31.1 um at most | met, 31.1 um at most |
+| static IR drop | at most 3% per rail | 0.55% vccd1, 0.88% vssd1 | 0.49% vccd1, 0.56% vssd1 |
+| power at the workload | (reported) | 161.0 mW | 159.7 mW |
 | DRC, LVS, routing | clean | clean (SRAMs as the kit's black boxes) | clean |
 | pin edges | base: kick and interlock east; ECO: north, west half, in the pin-order file | met (`scripts/pin_edges.py`) | met, in the zone x 900 to 1,530 um in the file's order |
 | scan chains | every chain shifts | 8 chains (408 to 539 flops) flush on the final netlist (`scripts/scan_flush.py`) | the same chains flush on the ECO netlist |
 | equivalence with the frozen RTL | proved | proved (equiv, rtl) | proved (equiv, rtl) |
-| ECO: frozen clock cells and SRAMs | identical | | identical: 278 clock buffers, 58 inverters, 175 gates, 9 SRAMs (`scripts/compare_revisions.py`; sign-off's frozen group) |
-| ECO: instances disturbed | at most 2,000 | | 733 by sign-off's count; 763 by the comparison script |
+| ECO: frozen clock cells and SRAMs | identical | | identical: 259 clock buffers, 54 inverters, 165 gates, 9 SRAMs (`scripts/compare_revisions.py`; sign-off's frozen group) |
+| ECO: instances disturbed | at most 2,000 | | 811 by sign-off's count; 866 by the comparison script |
 | mutants and coverage | 85% of 30, 70% of 20; 90% of lines and branches | 30 of 30 and 19 of 20 (the survivor is listed under Open); 100% of lines, 99.4% of branches | the same bench |
 
 ## Compact derivative
@@ -76,27 +74,26 @@ the ECO revision's pin plan and final port budgets from its first layout.
 Its floorplan, clock trees and power grid are its own (specification,
 Compact derivative); the flow library is shared.
 
-**Signed off on the frozen RTL (run 30, `runs/30-derivative-closure.rst`).**
-Its layout of the RTL frozen at 93d75f7, the closing rounds of 4730841 on
-run 29's antenna-stage database, gives SIGNOFF PASS, 29 groups, recorded
-(`make compact-signoff SIGNOFF_ARGS=--record`), every project check
-passing, and passes the release bars (30 groups). Sign-off's figures:
-setup +0.333 ns at ss, hold +0.084 ns at ff, no pin over the slew limit
-(worst 0.870 ns at ss, an SRAM address pin), clock slew 139.4 ps at tt,
-port registers within 0.470 ns (clk_core) and 0.443 ns (clk_fabric) of
-the mean at ss, static drop 0.82% on vccd1 and 0.60% on vssd1, 157.30 mW;
-clk_core insertion 2.778 ns at ss (`scripts/clock_report.py`); final
-utilization 66.34%. Its closing rounds reroute nets that the router took
+**Signed off on the frozen RTL (run 31, `runs/31-core-reset-report.rst`).**
+Its layout of the RTL frozen at 3c877cf, built from an empty folder in a
+clean clone of that commit, gives SIGNOFF PASS, 29 groups, recorded (`make
+compact-signoff SIGNOFF_ARGS=--record`), every project check passing, and
+passes the release bars (30 groups). Sign-off's figures: setup +0.391 ns at
+ss (kick outputs +0.431 ns), hold +0.090 ns at ff, no pin over the slew
+limit (worst 0.740 ns at ss, an SRAM address pin), clock slew 139.5 ps at
+tt, port registers within 0.447 ns (clk_core) and 0.109 ns (clk_fabric) of
+the mean at ss, static drop 0.63% on vccd1 and 0.60% on vssd1, 156.41 mW;
+clk_core insertion 2.701 ns at ss (`scripts/clock_report.py`); final
+utilization 66.29%. Its closing rounds reroute nets that the router took
 far round and repair, on the extracted routes, what `repair_design` leaves
 (`flow/lib/routed_eco.tcl`): a register leaf over the clock slew bound
 gets a second leaf buffer, a net over the slew bound a buffer beside its
-weak driver or at the loads of a strong one. Run 29's build of the same
-RTL, before those rounds, failed on electrical (15 pins over 1.0 ns at ss)
-and clocks (155.7 ps at tt).
+weak driver or at the loads of a strong one (run 31: 12 nets buffered in
+three rounds, no leaf split).
 
-<img src="runs/30-derivative-closure/final_compact.png" alt="compact derivative, run 30 layout" width="640">
+<img src="runs/31-core-reset-report/final_compact.png" alt="compact derivative, run 31 layout" width="640">
 
-*The compact derivative's final layout (run 30, second build).
+*The compact derivative's final layout (run 31).
 The nine SRAMs stand in three columns of three. The delay lines face the
 south spine, where the vector sum (purple) lies beside the pickup pins
 (black, west edge), with NOTCH at its east end; the FIR histories face the
@@ -123,26 +120,26 @@ crashed the router and with the routed repairs (specification, 80 MHz
 speed grade; runs 27 to 30). The flow builds it from
 `flow/funicular_tfb_grade80`, whose files read the compact's.
 
-**Signed off on the frozen RTL (run 30, `runs/30-derivative-closure.rst`).**
-Its layout of the RTL frozen at 93d75f7, built from the clock trees on at
-4730841, gives SIGNOFF PASS, 29 groups, recorded (`make grade80-signoff
-SIGNOFF_ARGS=--record`), every project check passing, and passes the
-release bars (30 groups). Sign-off's figures: setup +0.108 ns at ss (kick
-outputs +0.296 ns), hold +0.101 ns at ff, no pin over the slew limit,
-clock slew 141.3 ps at tt, port registers within 0.397 ns (clk_core) and
-0.120 ns (clk_fabric) of the mean at ss, static drop 0.70% on vccd1 and
-0.61% on vssd1 (the grade's limit 1%), 162.77 mW at the 12.5 ns workload;
-clk_core insertion 2.750 ns at ss; final utilization 66.41%. Its clock
-branches span at most 600 um, so that clk_fabric's east region has a branch
-of its own: in run 29 the branch that also drove it was routed round the
-south channel and its registers came 0.813 ns after the mean. Its closing
-rounds carry the compact's routed repairs. A first build of run 30, with
-the routed repairs' weaker buffer, failed on one net's 34 pins (1.430 ns);
-its clocks group passed.
+**Signed off on the frozen RTL (run 31, `runs/31-core-reset-report.rst`).**
+Its layout of the RTL frozen at 3c877cf, built from an empty folder in a
+clean clone of that commit, gives SIGNOFF PASS, 29 groups, recorded (`make
+grade80-signoff SIGNOFF_ARGS=--record`), every project check passing, and
+passes the release bars (30 groups). Sign-off's figures: setup +0.304 ns at
+ss (kick outputs +0.418 ns), hold +0.085 ns at ff, no pin over the slew
+limit (worst 0.746 ns at ss), clock slew 139.8 ps at tt, port registers
+within 0.399 ns (clk_core) and 0.138 ns (clk_fabric) of the mean at ss,
+static drop 0.66% on vccd1 and 0.60% on vssd1 (the grade's limit 1%),
+161.63 mW at the 12.5 ns workload, and at ss (`make grade80-power-ss`)
+152.5 mW with 0.70% and 0.63%; clk_core insertion 2.751 ns at ss; final
+utilization 66.26%. Its clock branches span at most 600 um, so that
+clk_fabric's east region has a branch of its own (a branch that also drove
+it was once routed round the south channel, its registers 0.813 ns after
+the mean; run 29). Its closing rounds carry the compact's routed repairs
+(run 31: one clock leaf split, one net buffered).
 
-<img src="runs/30-derivative-closure/final_grade80.png" alt="80 MHz grade, run 30 layout" width="640">
+<img src="runs/31-core-reset-report/final_grade80.png" alt="80 MHz grade, run 31 layout" width="640">
 
-*The grade's final layout (run 30). The arrangement is the compact's: the
+*The grade's final layout (run 31). The arrangement is the compact's: the
 delay lines face the south spine with the vector sum (purple), the FIR
 histories the north spine with the FIR (dark green), and the kick stage
 (magenta) fills the west channel's north half under the kicker and
@@ -186,19 +183,14 @@ its SRAM macros.
 
 `make signoff` runs the base to GDS, its sign-off run and scripts, then the
 ECO and its run and scripts, and beside them the grade and then the compact
-from their sources with their own. Run 29 built the four from an empty
-build/ stage by stage, each configuration again from the stage that a flow
-change touched; with up to four builds and sign-off runs side by side the
-base's sign-off run and scripts took 38 minutes, the ECO stage and its
-closing rounds 36 and the ECO's run and scripts 31. Run 30 built the
-compact twice from its closing rounds (about 20 and 9 minutes), and the
-grade from its clock trees (about 65 minutes to GDS) and again from its
-closing rounds (about 22 minutes), in the same clone and folders, each
-sign-off run with its scripts taking about 20 minutes. The machine's tools
-(OpenROAD 26Q2) stopped the first builds at several stages, and the flow
-was mended for each (`runs/29-rtl-mend-layouts.rst`). That builds from an empty build/ repeat
-byte for byte was shown for the layouts before the mend (runs 22, 25 and
-28), not again for run 29's.
+from their sources with their own. Run 31 built the four from an empty
+build/ in a clean clone, the base, the grade and the compact side by side
+at 8 threads each (each to GDS in 59, 59 and 76 minutes; each sign-off run
+with its scripts in 11 to 20 minutes), then the ECO on the base (28
+minutes, and 11 again from its closing rounds after its closing files
+changed; its sign-off run 20), with no stage stopped. That builds from an empty build/ repeat
+byte for byte was shown for earlier layouts (runs 22, 25 and 28), not
+again for run 31's.
 
 `.ci/run` installs what the checks use and runs `make check`, side by
 side: `make -j 6 check THREADS=4 SIGNOFF_JOBS=2`, the three placements
@@ -221,64 +213,69 @@ fails on a period without one (specification, Verification).
 
 ## Status
 
-RTL freeze: commit 93d75f7, the mend of two faults that the bench's directed
-cases show on the RTL frozen before it (commit fc932a2): in the `latency`
-run, valid kicks after a short RUN-low period before a clean marker carried
-the words of an earlier edge; in the `review_reset` run, a core reset between
-the status snapshot's capture and its load cleared the snapshot. From there on
-an RTL change needs a reason from a report, a review or a failing test, named
-in its commit message. None since.
+RTL freeze: commit 3c877cf, the mend of a fault that the bench's directed
+cases show on the RTL frozen before it (commit 93d75f7): in the
+`review_reset` run, one core reset was reported in STATUS.CORE_RESET by
+every snapshot taken during the reset and again by the first after it, so
+that a W1C of CORE_RESET after its first report did not hold. From there on
+an RTL change needs a reason from a report, a review or a failing test,
+named in its commit message. None since.
 
-### Release 1.3
+### Release 1.4
 
-Two faults of the RTL frozen at fc932a2 are mended (93d75f7, the RTL
-freeze), and all four configurations are laid out again from it and signed
-off: the base and the ECO revision in run 29
-(`runs/29-rtl-mend-layouts.rst`), the compact derivative and the 80 MHz
-grade in run 30 (`runs/30-derivative-closure.rst`):
+The fault of the RTL frozen at 93d75f7 is mended (3c877cf, the RTL freeze),
+and all four configurations are laid out again from it and signed off in
+run 31 (`runs/31-core-reset-report.rst`):
 
-- The datapath's clock gates and the NOTCH and FIR SRAM selects took the
-  core's RUN in their enable while the stage tags ran on every edge, so
-  that after a short RUN-low period before a clean marker valid kicks
-  carried the words of an earlier edge. They now take ctrl's datapath
-  enable, RUN held for 31 clk_core edges after it falls (specification,
-  Clocks and gating).
-- The core reset cleared the status snapshot and its acknowledge while an
-  acknowledge already in clk_fabric's synchronizer could still load it. The
-  core's side of the snapshot handshake now has no reset (specification,
-  Resets; Clock domain crossings).
+- The core went on taking status snapshots during a core reset, and each of
+  them, and the first after the release, carried the core-reset event that
+  the reset holds. The core now takes no capture while it is in reset, so
+  one snapshot, the first taken after the release, carries each core reset;
+  a snapshot captured before a core reset is still the one that clk_fabric
+  loads (specification, Resets; Clock domain crossings).
 
-The bench's latency and review_reset runs carry directed cases of both
-(from edge 3000 and 4300 on): on the RTL before the mend they fail (a
-kick word of the edge before; STATUS 0 where the captured ERR_PLANE and
-TURN_COUNT 1 are due), at 13.333 and 12.5 ns; on the mended RTL every run
-passes. The interface specification also closes eight gaps that a reader
-verifying from the ports had to guess (PENDING's clearing bound,
-TURN_COUNT's crossing bound, fields of one read, STATUS after a reset,
-events near a reset, pending commits at either reset, ahb_hreadyout).
+The review_reset run carries directed cases of it from edge 5700 on (a
+core reset of 4 and one of 391 cycles with the block kicking, CORE_RESET
+read through the reset until it shows, cleared by W1C and read clear for
+40 clk_fabric cycles after): on the RTL before the mend they fail (STATUS
+0x00000028 inside the reset where 0x00007008 is due), at 13.333 and 12.5
+ns; on the mended RTL every run passes at both periods.
 
-The base and the ECO revision of the mended RTL are signed off: SIGNOFF
-PASS, recorded, every project check passing (base 29 groups, ECO 30), and
-both pass the release bars (base 30 groups, ECO 31). The compact
-derivative and the grade are signed off in run 30: SIGNOFF PASS, 29 groups
-each, recorded, every project check passing, and the release bars
-(30 groups each). Their run 29 builds had failed sign-off's electrical group
-(compact 15 pins over the 1.0 ns slew limit at ss, grade 32) and clocks
-group (compact: clock slew 155.7 ps at tt; grade: clk_fabric port skew
-0.813 ns against 0.6 ns). Their closing rounds now mend, on the extracted
-routes, the nets over the slew bound and the loaded clock leaves that
-`repair_design` leaves (`flow/lib/routed_eco.tcl`), the compact's also
-reroute far-routed nets, and the grade's clock branches span at most 600
-um. The compact's release 1.1 and the grade's release 1.2 layouts were
-drawn from the RTL before the mend and are no longer the frozen RTL's. On this machine's tools (OpenROAD 26Q2) the flow of release
-1.2 stopped at several stages on the mended RTL, and was mended for each
-(run record). No script or patch of an ECO or metal change was made for the
-earlier layouts, so none is left outside the build.
+The four were built from an empty build/ in a clean clone of 3c877cf, with
+no flow file changed since run 30, and no stage stopped. The ECO's first
+build failed sign-off on electrical alone: two scan-hop nets from the moved
+port registers, each with one load, were routed about 2,000 um and read
+1.358 and 1.077 ns at their loads at ss, which the closing rounds'
+`repair_design` left. The ECO's closing rounds now carry the routed repairs
+without the leaf split, with the buffer half way to a strong driver's far
+loads, and the reroute of far-routed nets (b23e7be), and the ECO was built
+again from its closing rounds. Each configuration is signed off with its
+project checks: SIGNOFF PASS, recorded, every project check passing (base
+29 groups, ECO 30, compact 29, grade 29), and each passes the release bars
+(base 30 groups, ECO 31, compact 30, grade 30). No script or
+patch of an ECO or metal change was made for the layouts of the RTL frozen
+at 93d75f7, so none is left outside the build. Hand-off views of all four
+were built again from run 31's final databases.
 
 ### Earlier releases
 
-The releases below signed off layouts of the RTL frozen at fc932a2, before
-the mend; their figures are those runs', not the present layouts'.
+The releases below signed off layouts of earlier RTL: release 1.3 of the
+RTL frozen at 93d75f7, the releases before it of the RTL frozen at
+fc932a2. Their figures are those runs', not the present layouts'.
+
+#### Release 1.3
+
+Two faults of the RTL frozen at fc932a2 were mended at 93d75f7 (valid kicks
+with the words of an earlier edge after a short RUN-low period; a core reset
+that cleared a captured status snapshot), with directed cases in the
+latency and review_reset runs, and all four configurations were laid out
+again and signed off: the base and the ECO revision in run 29
+(`runs/29-rtl-mend-layouts.rst`; setup +0.030 and +0.037 ns), the compact
+derivative and the grade in run 30 (`runs/30-derivative-closure.rst`;
+setup +0.333 and +0.108 ns), after the derivatives' closing rounds gained
+the routed repairs and the grade's clock branches a 600 um span. The
+interface specification also closed eight gaps that a reader verifying from
+the ports had to guess.
 
 #### Release 1.2
 
@@ -442,15 +439,15 @@ Exit criteria of the specification:
 
 ### Closed
 
-- RTL mend and freeze (93d75f7, release 1.3): the datapath's clock gates
-  follow their stage tags through a RUN-low period, and the status snapshot
-  survives a core reset; directed cases in the latency and review_reset runs
-  fail on the RTL before the mend and pass after it, at both periods.
-- Base and ECO revision of the mended RTL (run 29): SIGNOFF PASS, recorded,
-  every project check passing; both pass the release bars.
-- Compact derivative and 80 MHz grade of the mended RTL (run 30): SIGNOFF
-  PASS, recorded, every project check passing; both pass the release bars.
-  Hand-off views of both built from their final databases.
+- RTL mend and freeze (3c877cf, release 1.4): one status snapshot, the
+  first after the release, carries each core reset; the review_reset run's
+  directed cases from edge 5700 fail on the RTL before the mend and pass
+  after it, at both periods. The earlier mends (93d75f7: the datapath's
+  clock gates follow their stage tags through a RUN-low period, and a
+  captured status snapshot survives a core reset) keep their cases passing.
+- All four configurations of the RTL frozen at 3c877cf (run 31): SIGNOFF
+  PASS, recorded, every project check passing; each passes the release
+  bars. Hand-off views of all four built from their final databases.
 - Interface specification: the eight gaps (PENDING's bound, TURN_COUNT's
   bound, fields of one read, STATUS after a reset, events near a reset,
   pending commits at either reset, ahb_hreadyout) closed in the sentences
@@ -465,21 +462,23 @@ Exit criteria of the specification:
 - Floorplan (specification, Floorplan): the register file is placed by
   function. Its AHB-Lite front end is fenced under the AHB-Lite pins, the
   shadow bank sits beside the active registers in the units, and the read
-  multiplexer is free; global routing of the base has no overflow (run 29).
+  multiplexer is free; global routing of every configuration has no
+  overflow (run 31).
   The findings R3-1 to R3-15 and what answers each are in the design review.
 - Clock trees built by the flow for both clocks; clock slew and
-  port-register skew pass at sign-off in the base and the ECO (run 29) and
-  in the compact and the grade (run 30).
-- Closure of the base and the ECO (run 29): repair at global route on the
+  port-register skew pass at sign-off in all four configurations (run 31).
+- Closure of the base and the ECO (run 31): repair at global route on the
   global routes; repair after detailed routing on the routed wires
   extracted with the kit's rules for each corner; diodes placed by the flow;
   up to three closing rounds, the later ones repairing only what is left.
-  The flow's last setup figure (+0.033 ns) agrees with sign-off's (+0.030
-  ns) within 3 ps.
-- The ECO (run 29): the 70 ports and their registers moved to the north
+  The flow's last setup figure (+0.055 ns) agrees with sign-off's (+0.053
+  ns) within 2 ps.
+- The ECO (run 31): the 70 ports and their registers moved to the north
   edge, the registers on the six ECO leaves, the same scan chains, then two
-  of the base's later closing rounds with no clock buffer added; frozen
-  group and revision comparison pass.
+  of the base's later closing rounds with no clock buffer added and, on the
+  extracted routes, the routed repairs without the leaf split (a buffer half
+  way to a strong driver's far loads) and the reroute of far-routed nets;
+  frozen group and revision comparison pass.
 - The bench at 12.5 ns (run 26): vectors per clk_core period, every run
   passing on the RTL at 12.5 and 13.333 ns; review G-1 and G-4 shown.
 - CI (`.ci/run`) passed from a clean clone with an empty HOME at c2f4c41
@@ -487,12 +486,11 @@ Exit criteria of the specification:
   early checks, the model's tests, the vectors of both periods, the
   four-state check and both configurations' function groups; later commits
   change documents and run records only.
-- Hand-off views of the two revisions from run 29 (`make handoff-revision`
-  for the base and the ECO): GDS, LEF, netlists, SPEF and Liberty per corner
-  (each view written with its own corner alone loaded), constraints, pin
-  order and manifest, in 311 seconds; of the compact and the grade from run
-  30 (`make compact-handoff`, `make grade80-handoff`), in 65 and 68
-  seconds.
+- Hand-off views of all four from run 31's final databases (`make
+  handoff-revision` for the base and the ECO, `make compact-handoff`, `make
+  grade80-handoff`): GDS, LEF, netlists, SPEF and Liberty per corner (each
+  view written with its own corner alone loaded), constraints, pin order and
+  manifest, in 81, 82, 62 and 66 seconds.
 
 ### Open
 
@@ -504,7 +502,12 @@ Exit criteria of the specification:
   long; the routed repairs buffer them where their slew is over the bound.
   The routed repairs' bounds (0.9 ns at ss for data, 0.225 ns at ss for a
   register leaf, which stands for 141 ps at tt by the compact's ratio of the
-  two corners) are the flow's margins, not limits.
+  two corners) and the ECO's half-way placement are the flow's margins and
+  choices, not limits. `flow/lib/routed_eco.tcl` changed after the
+  derivatives' run 31 builds (b23e7be, a setting that the derivatives leave
+  at the old code path): the compact's closing rounds, run again with it in
+  a scratch clone, gave the same final DEF and netlist byte for byte; the
+  grade's were not run again.
 - OpenROAD 26Q2 crashed in repair_timing in the closing rounds after the
   first (signal 11 in grt::GlobalRouter::getPinGridPositions and
   addDirtyNet) on databases that an earlier round had routed again; the
@@ -529,8 +532,8 @@ Exit criteria of the specification:
   specification's handshake, not with the interface's 32-cycle window.
 - FIR_TAPS stays at 5, with 43,833 cells against the 34,000 estimate; nine
   SRAMs are the specification's size (`runs/02-area-mapping.rst`).
-- The AHB-Lite read-data output is the revisions' critical path: +0.030 ns
-  at ss in the base and +0.037 ns in the ECO revision.
+- The AHB-Lite read-data output is the revisions' critical path: +0.053 ns
+  at ss in the base and +0.061 ns in the ECO revision (run 31).
 - OpenROAD faults met and worked round earlier, each recorded in its run:
   its antenna repair crashed on the routed database, so the flow places
   diodes itself; its legaliser keeps ungrouped cells out of a region's box,
