@@ -481,11 +481,11 @@ Exit criteria of the specification:
   frozen group and revision comparison pass.
 - The bench at 12.5 ns (run 26): vectors per clk_core period, every run
   passing on the RTL at 12.5 and 13.333 ns; review G-1 and G-4 shown.
-- CI (`.ci/run`) passed from a clean clone with an empty HOME at c2f4c41
-  in 593 s (9 min 53 s) with nothing beside it: the three placements, their
-  early checks, the model's tests, the vectors of both periods, the
+- CI (`.ci/run`) passed from a clean clone with an empty HOME at 926b018
+  in 561 s (9 min 21 s) with nothing beside it: the three placements, their
+  early checks, the model's tests (177), the vectors of both periods, the
   four-state check and both configurations' function groups; later commits
-  change documents and run records only.
+  change documents only.
 - Hand-off views of all four from run 31's final databases (`make
   handoff-revision` for the base and the ECO, `make compact-handoff`, `make
   grade80-handoff`): GDS, LEF, netlists, SPEF and Liberty per corner (each
