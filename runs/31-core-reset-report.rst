@@ -192,12 +192,12 @@ eight scan chains flushing, final utilization 47.19%.
 
 The routed repairs' new setting (``routed_slew_load_fraction``) is 1.0 for
 the derivatives, which takes the code path of 3c877cf, but the file is an
-input of their closure stamps. The compact's closing rounds were run again
-from its antenna-stage database with b23e7be's files in a scratch clone:
-every line of its three rounds' logs, the closed netlist and the final DEF
-and netlist are the same byte for byte as run 31's (its ``closed.odb``
-differs in bytes outside the layout and netlist). The grade's rounds, which
-put no buffer at a strong driver's loads in run 31, were not run again.
+input of their closure stamps. The compact's and the grade's closing
+rounds were run again from their antenna-stage databases with the files of
+b23e7be in a scratch clone: every line of their rounds' logs, the closed
+netlists and the final DEF and netlists are the same byte for byte as run
+31's (the compact's ``closed.odb`` differs in bytes outside the layout and
+netlist).
 
 Compact derivative
 ------------------

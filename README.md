@@ -505,9 +505,9 @@ Exit criteria of the specification:
   two corners) and the ECO's half-way placement are the flow's margins and
   choices, not limits. `flow/lib/routed_eco.tcl` changed after the
   derivatives' run 31 builds (b23e7be, a setting that the derivatives leave
-  at the old code path): the compact's closing rounds, run again with it in
-  a scratch clone, gave the same final DEF and netlist byte for byte; the
-  grade's were not run again.
+  at the old code path): the compact's and the grade's closing rounds, run
+  again with it in a scratch clone, gave the same final DEF and netlist
+  byte for byte.
 - OpenROAD 26Q2 crashed in repair_timing in the closing rounds after the
   first (signal 11 in grt::GlobalRouter::getPinGridPositions and
   addDirtyNet) on databases that an earlier round had routed again; the
