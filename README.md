@@ -530,8 +530,9 @@ Exit criteria of the specification:
   the first after the release, carries each core reset. The review_reset
   run's snapshot cases compare STATUS and TURN_COUNT in full with the
   specification's handshake, not with the interface's 32-cycle window.
-- FIR_TAPS stays at 5, with 43,833 cells against the 34,000 estimate; nine
-  SRAMs are the specification's size (`runs/02-area-mapping.rst`).
+- FIR_TAPS stays at 5, with 43,705 cells synthesised against the 34,000
+  estimate; nine SRAMs are the specification's size
+  (`runs/02-area-mapping.rst`).
 - The AHB-Lite read-data output is the revisions' critical path: +0.053 ns
   at ss in the base and +0.061 ns in the ECO revision (run 31).
 - OpenROAD faults met and worked round earlier, each recorded in its run:
