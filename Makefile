@@ -295,7 +295,8 @@ early: $(REPORTS)/placed_checks.txt
 
 # continuous integration: model, vectors, four-state reset check, sign-off's function
 # groups on the released block and on the 80 MHz grade (every bench run at
-# 12.5 ns on the locked 12.5 ns vectors), the grade's generated files, and the
+# 12.5 ns on the locked 12.5 ns vectors, and the extra bench's register
+# read-back run on its own), the grade's generated files, and the
 # flow through placement with sign-off's early checks, for the released block,
 # the compact derivative and the grade
 .PHONY: check test-model check-vectors fourstate signoff-function bench-12500 function-12500

@@ -671,6 +671,21 @@ STATUS is read at every second clk_fabric edge through the reset until the
 report shows, CORE_RESET is cleared by W1C three cycles later, and the reads
 go on for 40 clk_fabric cycles, in which it stays clear.
 
+The bench has twelve runs, the most that sign-off allows a bench, and the
+design file lists them. The register read-back run is a thirteenth run of
+the same bench and top, named in the sign-off configurations' extra bench
+entry, on vectors of its own at each clk_core period. With RUN clear and no
+commit made, it writes every shadow word with a value that no other word of
+the map reads back (none zero, so none agrees with a cleared field or an
+absent FIR tap; the generator refuses values that two words would read
+alike), then reads every word address below 0x100 in order, each read
+compared in full, the unmapped ones for their ERROR response. A read of
+one word that returns another word's value shows at ``ahb_hrdata``; the
+ahb run, which writes all ones into every field, cannot show it. Sign-off
+counts the extra bench in its coverage and mutants groups, which fail when
+one of its runs fails, but its bench group runs the design file's twelve
+runs alone, and the release bars do not count the extra bench.
+
 Vectors per clk_core period
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

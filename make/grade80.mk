@@ -36,7 +36,8 @@ grade80-files:
 	$(PYTHON) scripts/grade_files.py --check
 
 # sign-off's function groups on the grade's own configuration: every bench
-# run at 12.5 ns on the locked 12.5 ns vectors, coverage and mutants
+# run at 12.5 ns on the locked 12.5 ns vectors, coverage and mutants (with
+# the extra bench's register read-back run on its own 12.5 ns vectors)
 .PHONY: grade80-function
 grade80-function:
 	signoff run signoff/$(GRADE80).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \

@@ -42,9 +42,14 @@ def load_runs():
         from model import scenarios
     except ModuleNotFoundError as error:
         raise SystemExit("cannot load the scenarios: %s" % error)
-    runs = scenarios.RUNS
-    if not runs:
+    if not scenarios.RUNS:
         raise SystemExit("model/scenarios.py defines no runs")
+    # the bench's runs, then the extra bench's, each in a folder of its own name
+    runs = dict(scenarios.RUNS)
+    for name, function in scenarios.EXTRA_RUNS.items():
+        if name in runs:
+            raise SystemExit("run %s is both a bench run and an extra bench run" % name)
+        runs[name] = function
     return runs
 
 

@@ -1204,6 +1204,96 @@ def core_reset_report(s, base):
     return last_edge
 
 
+# The read-back run's values: each shadow word gets one that no other word of the
+# map reads back (16-bit fields from an odd step, so that no two agree; none zero,
+# so that none agrees with an absent FIR tap or a cleared field).
+READBACK_TURN_LEN = 300
+READBACK_NOTCH = 1
+READBACK_DELAYS = (0x0A5, 0x15A, 0x1C3, 0x03C)
+READBACK_FINE = (3, 5, 6, 7)
+READBACK_STEP = 0x0B3D
+READBACK_BASE = 0x5A00
+
+
+def shadow_words(fir_taps):
+    """Every shadow word of the map, in address order, with its field's name and indices."""
+    words = [tfb_model.TURN_LEN, tfb_model.NOTCH_EN]
+    words += [tfb_model.dl_delay(k) for k in range(4)]
+    words += [tfb_model.vs_coef(k, p) for k in range(4) for p in (H, V)]
+    words += [tfb_model.fir_coef(j, p) for j in range(tfb_model.MAX_TAPS) for p in (H, V)]
+    words += [tfb_model.kick_gain(k, p) for k in range(4) for p in (H, V)]
+    words += [tfb_model.fine_delay(k) for k in range(4)]
+    return words
+
+
+def readback_value(address):
+    """The data that the read-back run writes to a shadow word."""
+    entry = tfb_model.decode(address)
+    name = entry[0]
+    if name == "TURN_LEN":
+        return READBACK_TURN_LEN
+    if name == "NOTCH_EN":
+        return READBACK_NOTCH
+    if name == "DL_DELAY":
+        return READBACK_DELAYS[entry[1]]
+    if name == "FINE_DELAY":
+        return READBACK_FINE[entry[1]]
+    # a 16-bit field: a step of the word's index in the map
+    index = address // 4
+    return (READBACK_BASE + READBACK_STEP * index) & 0xFFFF
+
+
+def check_distinct_readback(writes, fir_taps):
+    """Raise unless every written word of the map reads back a value of its own.
+
+    The values are taken through the model's bank, so that clamping, field widths
+    and absent FIR taps are as a read returns them. An absent tap reads zero and is
+    left out of the pairs, but no present word may read zero either.
+    """
+    bank = tfb_model.Bank()
+    for address, data in writes:
+        entry = tfb_model.decode(address)
+        bank.write(entry[0], entry[1:], data, fir_taps)
+    seen = {}
+    for address, data in writes:
+        entry = tfb_model.decode(address)
+        if entry[0] == "FIR_COEF" and entry[1] >= fir_taps:
+            continue
+        value = bank.read(entry[0], entry[1:])
+        if value == 0:
+            raise tfb_model.ScenarioError("read-back: 0x%03x reads zero" % address)
+        if value in seen:
+            raise tfb_model.ScenarioError("read-back: 0x%03x and 0x%03x both read 0x%x"
+                                          % (seen[value], address, value))
+        seen[value] = address
+
+
+def register_readback():
+    """Every shadow word written with a value of its own, then every word of the map read back.
+
+    The ahb run writes all ones into every field, so a read that returned another
+    field's value would still agree there; here no two words read back the same,
+    so a read of one word that returns another's shows at ahb_hrdata.
+    """
+    s = Scenario("register_readback", core_cycles=400, fir_taps=TAPS)
+    writes = [(address, readback_value(address)) for address in shadow_words(TAPS)]
+    check_distinct_readback(writes, TAPS)
+
+    # RUN stays clear and no commit is made: every read returns the shadow bank
+    when = {"at": FIRST_ACCESS}
+    for address, data in writes:
+        s.write(address, data, expect="OKAY", **when)
+        when = {}
+
+    # every word address below 0x100 in order; unmapped ones give ERROR
+    for address in range(0, 0x100, 4):
+        if tfb_model.decode(address) is None:
+            s.read(address, expect="ERROR")
+        else:
+            s.read(address, expect="OKAY")
+    return s
+
+
 RUNS = {
     "workload": workload,
     "latency": latency,
@@ -1217,4 +1307,12 @@ RUNS = {
     "review_priming": review_priming,
     "review_commit": review_commit,
     "review_reset": review_reset,
+}
+
+
+# Runs of the extra bench: the same bench file and top, named in the sign-off
+# configuration's [[extra_bench]], since the bench's own list (design.json) is
+# full at twelve runs. gen_cases.py writes their vectors beside the others.
+EXTRA_RUNS = {
+    "register_readback": register_readback,
 }

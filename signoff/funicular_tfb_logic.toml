@@ -46,3 +46,12 @@ scheme = "reset"
 from = ["rst_core_n", "rst_fabric_n"]
 modes = ["func"]
 reason = "each reset asserts asynchronously and is released through the two-flop reset synchroniser of its own domain"
+
+# The register read-back run: the bench's own list in design.json holds the
+# twelve runs that a bench may have, so this run of the same bench and top is
+# an extra bench, on vectors of its own (tests/cases/register_readback and
+# tests/vectors_12500ps/register_readback, written by model/gen_cases.py).
+[[extra_bench]]
+top = "funicular_tfb_tb"
+files = ["tb/funicular_tfb_tb.sv"]
+plusargs = ["+test=register_readback"]

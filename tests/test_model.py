@@ -826,3 +826,57 @@ def test_read_on_an_uncertain_pending_is_moved():
     read.not_before = edge
     with pytest.raises(ScenarioError):
         engine.run_settled(s, limit=0)
+
+
+# the register read-back run
+
+def test_readback_values_are_distinct():
+    from model import scenarios
+    words = scenarios.shadow_words(5)
+    writes = [(address, scenarios.readback_value(address)) for address in words]
+    scenarios.check_distinct_readback(writes, 5)
+    assert len(words) == 38
+
+
+def test_readback_check_fails_on_a_shared_value():
+    # FIR_COEF tap 0 H given VS_COEF pickup 0 H's value: the two words read alike
+    from model import scenarios
+    writes = [(address, scenarios.readback_value(address)) for address in scenarios.shadow_words(5)]
+    shared = scenarios.readback_value(tfb_model.vs_coef(0, 0))
+    writes = [(address, shared if address == tfb_model.fir_coef(0, 0) else data) for address, data in writes]
+    with pytest.raises(ScenarioError):
+        scenarios.check_distinct_readback(writes, 5)
+
+
+def test_readback_check_fails_on_a_zero():
+    from model import scenarios
+    writes = [(tfb_model.TURN_LEN, 300), (tfb_model.fine_delay(2), 8)]
+    with pytest.raises(ScenarioError):
+        scenarios.check_distinct_readback(writes, 5)
+
+
+def test_readback_run_expects_each_word_its_own_value():
+    # every OKAY read of a shadow word is checked in full against the value written
+    from model import scenarios
+    s = scenarios.register_readback()
+    engine.run_settled(s)
+    reads = {}
+    for operation in s.operations:
+        if operation.kind == "read" and operation.response == "OKAY":
+            reads[operation.address] = (operation.rdata, operation.mask)
+    assert reads[tfb_model.fir_coef(0, 0)] == (scenarios.readback_value(tfb_model.fir_coef(0, 0)), 0xFFFFFFFF)
+    assert reads[tfb_model.fir_coef(0, 0)][0] != reads[tfb_model.vs_coef(0, 0)][0]
+    for address in scenarios.shadow_words(5):
+        entry = tfb_model.decode(address)
+        if entry[0] == "FIR_COEF" and entry[1] >= 5:
+            assert reads[address] == (0, 0xFFFFFFFF)
+        else:
+            assert reads[address][1] == 0xFFFFFFFF
+            assert reads[address][0] != 0
+
+
+def test_extra_runs_are_generated_beside_the_bench_runs():
+    from model import scenarios
+    runs = gen_cases.load_runs()
+    assert list(runs) == list(scenarios.RUNS) + list(scenarios.EXTRA_RUNS)
+    assert len(scenarios.RUNS) == 12
