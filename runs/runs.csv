@@ -54,3 +54,7 @@ run,commit,stage,fir_taps,cells_synth,setup_wns_ns,setup_tns_ns,hold_wns_ns,over
 31-compact,3c877cf,make compact-gds from an empty folder and make compact-signoff --record; release bars,5,43705,0.391,0.000,0.090,0,0,66.29,SIGNOFF PASS (29 groups; release 30): setup +0.391 ns; kick outputs +0.431 ns; hold +0.090 ns; clock slew 139.5 ps at tt; no slew pin over 1.0 ns; IR 0.63% vccd1; 156.41 mW; insertion 2.701 ns
 31-grade80,3c877cf,make grade80-gds from an empty folder and make grade80-signoff --record; release bars,5,43705,0.304,0.000,0.085,0,0,66.26,SIGNOFF PASS (29 groups; release 30): setup +0.304 ns; kick outputs +0.418 ns; hold +0.085 ns; clock slew 139.8 ps at tt; clk_fabric port skew 0.138 ns; IR 0.66% vccd1 (0.70% at ss); 161.63 mW; insertion 2.751 ns
 31b-eco,b23e7be,make eco from run 31a's ECO stage (closing rounds with the routed repairs without the leaf split) and make eco-signoff --record; release bars,5,43705,0.061,0.000,0.098,,0,47.19,SIGNOFF PASS (30 groups; release 31): setup +0.061 ns at ahb_hrdata[4]; hold +0.098 ns; no slew pin over 1.0 ns; 811 disturbed; 159.69 mW; clock cells identical
+32-base,d309f3f,make signoff from an empty build/ in a clean clone (the extra bench's register read-back run added); release bars,5,43705,0.053,0.000,0.098,0,0,47.17,SIGNOFF PASS (30 groups with the record compared; release 30): figures equal to run 31's record
+32-eco,d309f3f,make eco on run 32's base and make eco-signoff within make signoff; release bars,5,43705,0.061,0.000,0.098,,0,47.19,SIGNOFF PASS (31 groups with the record compared; release 31): figures equal to run 31b's record; 811 disturbed
+32-compact,d309f3f,make compact-gds from an empty folder and make compact-signoff within make signoff; release bars,5,43705,0.391,0.000,0.090,0,0,66.29,SIGNOFF PASS (30 groups with the record compared; release 30): figures equal to run 31's record
+32-grade80,d309f3f,make grade80-gds from an empty folder and make grade80-signoff within make signoff; release bars,5,43705,0.304,0.000,0.085,0,0,66.26,SIGNOFF PASS (30 groups with the record compared; release 30): figures equal to run 31's record

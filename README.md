@@ -278,8 +278,14 @@ file and top. On a scratch copy of the RTL with that one change it fails at
 sign-off's coverage and mutants groups, in both configurations' function
 runs. On the RTL frozen at 3c877cf it passes, and the function groups give
 the figures that they gave before (30 of 30 and 19 of 20 mutants, 100% of
-lines, 99.4% of branches). No RTL, constraint, flow file or layout changed;
-the layouts and their figures are run 31's.
+lines, 99.4% of branches). No RTL, constraint, flow file or layout changed.
+Run 32 (`runs/32-register-readback.rst`) built all four configurations
+again from an empty build/ in a clean clone of d309f3f with `make signoff`
+(2 h 39 min): SIGNOFF PASS for the base (30 groups, the record compared),
+the ECO (31), the compact (30) and the grade (30), every project check
+passing, each figure equal to run 31's record; `make release` passed on
+all four (30, 31, 30 and 30 groups). The figures in this README are run
+31's, which run 32 repeats.
 
 ### Earlier releases
 
@@ -505,11 +511,12 @@ Exit criteria of the specification:
   frozen group and revision comparison pass.
 - The bench at 12.5 ns (run 26): vectors per clk_core period, every run
   passing on the RTL at 12.5 and 13.333 ns; review G-1 and G-4 shown.
-- CI (`.ci/run`) passed from a clean clone with an empty HOME at 926b018
-  in 561 s (9 min 21 s) with nothing beside it: the three placements, their
-  early checks, the model's tests (177), the vectors of both periods, the
-  four-state check and both configurations' function groups; later commits
-  change documents only.
+- CI (`.ci/run`) passed from a clean clone with an empty HOME at d309f3f
+  in 721 s (12 min 1 s) with nothing beside it: the three placements, their
+  early checks, the model's tests (182), the vectors of both periods, the
+  four-state check and both configurations' function groups (with the
+  extra bench's read-back run); later commits change documents and run
+  records only.
 - Hand-off views of all four from run 31's final databases (`make
   handoff-revision` for the base and the ECO, `make compact-handoff`, `make
   grade80-handoff`): GDS, LEF, netlists, SPEF and Liberty per corner (each
@@ -556,9 +563,10 @@ Exit criteria of the specification:
   specification's handshake, not with the interface's 32-cycle window.
 - The register read-back run is a run of the extra bench, so sign-off's
   bench group does not run it (its coverage and mutants groups do, and fail
-  when it fails), and the release bars do not count it (sign-off's rule for
-  an extra bench): a fault that only it shows fails CI's function runs;
-  whether a release run fails on one was not tried.
+  when it fails, as in a whole sign-off run), and the release bars do not
+  run it (run 32's release runs hold no log of it): a fault that only it
+  shows fails CI's function runs and a whole sign-off run but passes the
+  release bars.
 - FIR_TAPS stays at 5, with 43,705 cells synthesised against the 34,000
   estimate; nine SRAMs are the specification's size
   (`runs/02-area-mapping.rst`).
