@@ -1516,7 +1516,7 @@ synthesis run, at a 12.5 ns target. The synthesis script maps the logic with
 ABC for the least delay, then recovers area without lengthening the longest
 path; its ABC script takes no required time, so the period does not enter
 the mapping, and the grade's netlist is the compact's, byte for byte, with
-the same 43,491 cells from synthesis (34,000 estimated) and the same scan
+the same 43,705 cells from synthesis (34,000 estimated) and the same scan
 chains. The 12.5 ns target acts through the physical repair, which the
 flow's stages run against the grade's constraints. Sign-off's equiv and rtl
 groups prove the grade's netlists against the frozen RTL as for the others.
